@@ -1,0 +1,170 @@
+Fagnano-LDPC tile interface
+===========================
+
+The tile takes a stream of channel LLRs from the frame distributor on its west
+edge and gives decoded data to the collector on its east edge. A register ring
+node on the north edge holds the decoder's offset and its counters. This
+document gives what is seen at the ports and registers. The cycle figures are
+for CNU_COUNT = 4; the specification gives them for other values.
+
+Ports
+-----
+
+==================  =====  ========  ===========================================================
+port                dir    clock     meaning
+==================  =====  ========  ===========================================================
+clk                 in               main clock, 1.475 GHz
+rst_n               in     async     clk domain reset, active low
+in_data[63:0]       in     clk       one beat: LLR i of the beat in bits 5i+4:5i, bits 63:60 unused
+in_valid            in     clk       beat valid
+in_sof              in     clk       first beat of a frame, counts only with in_valid
+out_data[63:0]      out    clk       64 decoded data bits, bit i is stream bit 64b + i of beat b
+out_valid           out    clk       beat valid, 450 consecutive cycles per frame
+out_sof             out    clk       first beat of a frame
+out_status[15:0]    out    clk       the frame's status word, in every beat, 0 without out_valid
+ring_clk            in               ring clock, 200 MHz, asynchronous to clk
+ring_rst_n          in     async     ring domain reset, active low
+ring_in             in     ring_clk  serial ring input
+ring_out            out    ring_clk  serial ring output
+test_mode           in     static    0 in functional mode
+scan_en             in     static    scan shift enable, 0 in functional mode
+scan_in[15:0]       in     scan      scan chain inputs
+scan_out[15:0]      out    scan      scan chain outputs
+==================  =====  ========  ===========================================================
+
+All outputs come straight from registers. Inputs are sampled on the rising
+edge of their clock.
+
+Input stream
+------------
+
+A frame is 3,072 beats on consecutive cycles, the first with ``in_sof``. Beat m
+carries coded bits 12m to 12m + 11 in the frame bit order (position, column,
+lift index). There is no backpressure: the tile accepts or drops every beat.
+
+* An ``in_sof`` is accepted when the input is not inside a frame and at least
+  15,360 cycles have passed since the last accepted ``in_sof``.
+* A gap in ``in_valid``, or an ``in_sof``, inside a frame aborts the frame. It
+  is not decoded and gives no output.
+* Every beat that is not part of an accepted frame is dropped: a rejected
+  ``in_sof`` and the beats after it, the beats after an abort, and beats with
+  ``in_valid`` but no accepted frame. Such beats add to ``BEATS_DROPPED``. Each
+  rejected ``in_sof`` and each aborted frame adds one to ``FRAMES_DROPPED``.
+* Beats sampled while ``rst_n`` is low, or at the first three rising edges of
+  clk after it rises, are dropped without being counted. From the fourth edge
+  on an ``in_sof`` is accepted.
+
+Output stream
+-------------
+
+The first beat of a frame's output comes exactly 17,080 cycles after its
+accepted ``in_sof`` (at most 17,108 is allowed), for every frame. The frame
+then takes 450 consecutive cycles with ``out_valid`` high and ``out_sof`` in the
+first. The data bits leave in the frame bit order with the parity columns left
+out: for each position, its data columns in order (0 to 12 for positions 0 to
+9, 0 to 9 for positions 10 and 11), each as 192 bits in lift order. That is 39
+beats for each of positions 0 to 9 and 30 for each of positions 10 and 11. A
+data bit is 1 when its posterior is negative.
+
+Status word:
+
+=======  ================================================================
+bits     meaning
+=======  ================================================================
+15       converged: the decoder finished early on a codeword
+14:12    0
+11:8     sweeps kept, 1 to 8 (8 when the frame did not converge)
+7:0      frame number: accepted frames since reset, the first is 0
+=======  ================================================================
+
+Register ring
+-------------
+
+The ring node is one stage of a daisy chain through all tiles. It delays the
+serial stream by exactly 30 ``ring_clk`` cycles, and changes a packet as it
+passes. A packet is 30 bits, sent least significant field first, each field
+least significant bit first:
+
+=======  ===========  ===========================================================
+bits     field        meaning
+=======  ===========  ===========================================================
+0        start        1
+1        write        1 for a write, 0 for a read
+8:2      hops         tiles still to pass before the target
+12:9     address      register address
+28:13    data         write data, or read data on return
+29       done         set by the target tile
+=======  ===========  ===========================================================
+
+When the node is idle, a 1 on ``ring_in`` starts a packet, and the node takes
+the next 29 bits as its rest. Packets may follow each other with no idle bit
+between them. When the 30th bit arrives the node looks at the whole packet:
+
+* with done set, it passes the packet unchanged;
+* with hops not 0, it passes the packet with hops reduced by one;
+* with hops 0, it is the target: it writes the data to the register (a write)
+  or puts the register's value in the data field (a read), and sets done.
+
+A write to a read-only or unused address changes nothing and still sets done.
+A read of an unused address returns 0. Idle bits pass through as 0. While
+``ring_rst_n`` is low ``ring_out`` is 0 and a packet inside the node is lost.
+
+Registers
+~~~~~~~~~
+
+========  ==================  ======  =========================================================
+address   name                access  meaning
+========  ==================  ======  =========================================================
+0x0       ID                  RO      0x4C00 + CNU_COUNT
+0x1       CONTROL             RW      [1:0] offset beta, reset value 1; [15:2] read 0
+0x2       FRAMES_DECODED      RO      frames whose output started, wraps at 16 bits
+0x3       FRAMES_CONVERGED    RO      of those, frames that finished early, wraps
+0x4       FRAMES_DROPPED      RO      rejected in_sof beats and aborted frames, wraps
+0x5       BEATS_DROPPED       RO      dropped input beats, stops at 0xFFFF
+0x6       HAZARD_COUNT        RO      meeting-point hazard holds, stops at 0xFFFF
+0x7       SATURATION_COUNT    RO      steps in which some posterior update clipped, stops at 0xFFFF
+0x8       SYNDROME            RO      [13:0] bit t: some check of position t had odd parity
+                                      at its last update in the last decoded frame
+0x9       LAST_STATUS         RO      status word of the last frame whose output started
+========  ==================  ======  =========================================================
+
+Registers 0x2 to 0x9 are counted in the clk domain and read from a snapshot
+that the ring side renews continuously. A read returns a snapshot that is at
+most 40 ``ring_clk`` cycles old. After a reset of the clk domain alone they
+read 0 from the next snapshot on.
+
+Where requests meet
+-------------------
+
+* Offset written during a decode: a frame latches the offset when pipeline A
+  starts its first sweep and keeps it to the end of its decode. A write over
+  the ring reaches clk within 40 ``ring_clk`` cycles and applies from the next
+  frame that starts its first sweep after that.
+* Input write against loader read on a channel macro: the input goes first. The
+  loader reads that macro in a later cycle. Every accepted beat is stored.
+* Loader, unpacker and lanes on a posterior macro: a lane goes first, then the
+  unpacker, then the loader. A lane is never delayed. The unpacker reads
+  position t of frame n after the last write of frame n to it, and the loader
+  writes frame n + 1's position t after that read and before frame n + 1's
+  pipelines read it.
+* Two lanes on an overflow macro: the shifts allow one read per cycle. Writes
+  go to the lowest waiting column in a cycle without a read.
+* A read of a posterior word whose write is still pending: the pipelines hold
+  for one step and ``HAZARD_COUNT`` adds one. With the tile's shifts this never
+  happens.
+* A ring read and a counter change in one cycle: the read returns the snapshot,
+  so either value may be seen. The order is free.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` must each be held low for at least four cycles of
+their own clock, with that clock running. They may be asserted in any order and
+at any time.
+
+A reset of the clk domain alone ends every frame in flight without output,
+clears the counters and returns the clk-side offset to 1 until the ring's value
+arrives again. ``out_valid`` and ``out_sof`` are 0 from the first edge of the
+reset. A reset of the ring domain alone returns ``CONTROL`` to its reset value
+and drops the packet in the node, and the decoder keeps running. No port
+accepts a transfer while the logic behind it is in reset.

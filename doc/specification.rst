@@ -1,0 +1,454 @@
+Fagnano-LDPC tile specification
+===============================
+
+The tile decodes one terminated spatially coupled LDPC frame at a time for the
+400G optical interconnect DSP. A frame of 36,864 coded bits arrives from the
+frame distributor as 3,072 beats of twelve 5-bit channel LLRs, is decoded by two
+check-node pipelines that sweep the coupled chain from its two terminated ends
+toward the middle, and leaves toward the collector as 450 beats of 64 data bits
+with a status word. The tile runs on one main clock ``clk`` at 1.475 GHz
+(677.9 ps) and a slow, asynchronous control clock ``ring_clk`` for its register
+ring node. The chip carries 112 tiles.
+
+This document is the reference for the RTL, the reference model
+(``model/ldpc_model.py``) and the testbench. What is seen at the ports and
+registers is restated for integration in ``doc/interface.rst``.
+
+Sizing
+------
+
+The sizing parameter is ``CNU_COUNT`` (written P below), the number of
+check-node units in each pipeline. The requirements accept 3 to 8 and plan 6.
+Every step of a pipeline takes its posteriors from one aligned group inside one
+32-posterior memory word (see `Lanes`_), so P must divide 32, and the RTL
+elaborates for P = 4 and P = 8. With P = 6 a step straddles two words in 2 of
+every 16 steps, and every one of the 32 lanes would need a general alignment
+shifter over two words. At P = 8 a row is only 24 steps, and the seven reads
+and seven writes of a lane and the overflow-macro reads leave no margin, so
+the port plan and its proof serve P = 4. P = 8 elaborates and is counted at
+synthesis, but is not a decoding configuration. The measured counts are in
+``runs/first_synthesis.rst``.
+
+The cycle counts below scale with P. With ``T = 1152 / P`` (the length of one
+slot, 288 cycles at P = 4):
+
+=============================  ===================  =========  =========  =========
+quantity                       formula              P = 4      P = 6      P = 8
+=============================  ===================  =========  =========  =========
+steps per row S                192 / P              48         32         24
+slot length T (cycles)         6 S                  288        192        144
+decode span, 8 sweeps          48 T                 13,824     9,216      6,912
+frame spacing                  61,440 / P           15,360     10,240     7,680
+latency bound                  3,284 + 48 T         17,108     12,500     10,196
+pipeline A start A0            3,136 - 2 T          2,560      2,752      2,848
+pipeline B start B0            3,137                3,137      3,137      3,137
+first output beat F            3,256 + 48 T         17,080     12,472     10,168
+=============================  ===================  =========  =========  =========
+
+All cycle figures count from the cycle in which the frame's accepted ``in_sof``
+beat is sampled (cycle 0).
+
+Code
+----
+
+The code is a lifted protograph of 16 columns and 3 rows per chain position,
+coupling memory 2, lifting Z = 192 and L = 12 variable positions (0 to 11). There
+are 14 check positions (0 to 13). Check row r of check position t connects, in
+column c, to variable block (t - i, c) with i = (r + c) mod 3, when
+0 <= t - i <= 11, through a circulant of shift s(r, c). The shift depends on
+the row and the column only, so the code is time invariant. Check k of that
+row (k = 0 to 191) connects to lift index (k + s(r, c)) mod 192 of the block.
+
+Every variable block has degree 3. A middle check node has degree 16. Check
+positions 0, 1, 12 and 13 are terminated and have fewer edges.
+
+The 48 shift values are multiples of 8 and are chosen by the model
+(``model/ldpc_model.py --search``) for these rules, which it checks again on
+every run:
+
+* girth at least 6 (no two check rows share two columns with equal shift
+  differences modulo 192);
+* the parity columns reach the rank of the whole matrix (see `Encoding`_);
+* the overflow-port rule and the hazard rule of the schedule, both checked by a
+  cycle replay of the whole decode (see `Schedule replay`_).
+
+The chosen table is written by the model to ``rtl/ldpc_shift_table.vh`` and
+``tests/cases/shift_table.txt``, both marked as generated.
+
+Bit order and encoding
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frame bit order is position, then column, then lift index: coded bit
+``b = 3072 p + 192 c + j``. Positions 0 to 9 carry data in columns 0 to 12 and
+parity in columns 13, 14 and 15. Column 15 is in row 0's B_0 set, column 14 in
+row 1's and column 13 in row 2's, so check position t is solved directly for
+position t's parity. Positions 10 and 11 carry data in columns 0 to 9 and
+parity in columns 10 to 15. Their 12 parity blocks (2,304 bits) are solved
+jointly from check positions 10 to 13 by elimination over GF(2). That system
+has rank 2,298 at most (summing the 192 rows of a block row gives all ones on
+its circulants), so free parity bits are set to zero and shifts are accepted
+only when the parity columns reach the rank of the whole matrix. Every data
+word can then be encoded. The encoder is in the model only.
+
+A frame carries 10 x 13 x 192 + 2 x 10 x 192 = 28,800 data bits.
+
+Arithmetic
+----------
+
+* Channel LLRs are 5-bit two's complement. The value -16 is read as -15.
+* Posteriors are 8-bit two's complement, held in -127 to 127. The loader
+  sign-extends the LLR.
+* A check-to-variable message is a sign and a 4-bit magnitude (-15 to 15).
+* The offset beta is 0 to 3 (ring register ``CONTROL``, default 1).
+
+A check update (offset min-sum, layered) with posteriors p_c of its member
+columns and the stored state of its previous update:
+
+1. Old message m_c: magnitude ``(c == idx) ? min2 : min1`` and sign ``sgn_c``
+   from the stored state. In a frame's first sweep of each pipeline every old
+   message is 0 (check state is never cleared).
+2. Extrinsic q_c = p_c - m_c, kept exactly in 9 bits (-142 to 142).
+3. a_c = min(|q_c|, 15), s_c = (q_c < 0).
+4. min1 = the least a_c, idx = the lowest column index holding it,
+   min2 = the least a_c over the other members.
+5. min1' = max(min1 - beta, 0), min2' = max(min2 - beta, 0).
+6. S = XOR of s_c. New message n_c has sign S XOR s_c and magnitude
+   ``(c == idx) ? min2' : min1'``.
+7. New posterior p'_c = q_c + n_c, clipped to -127 to 127. A clip is a
+   saturation event.
+8. The new state is {min1', min2', idx, sign of n_c for each member column}.
+   Sign bits of columns that are not members are stored as 0.
+
+For early finish each update also reports its parity, the XOR of the hard
+decisions ``(p_c < 0)`` of its inputs, and whether any posterior changed sign,
+``(p_c < 0) != (p'_c < 0)``.
+
+A check state is 28 bits: min1' in [3:0], min2' in [7:4], idx in [11:8] and the
+16 sign bits in [27:12] (bit 12 + c for column c).
+
+Schedule
+--------
+
+A check-node unit (CNU) updates one check node of up to 16 edges every step of
+two cycles. A pipeline has P CNUs and processes checks k = nP to nP + P - 1 of
+one row in step n (n = 0 to S - 1). One row takes S steps, a slot three rows.
+
+Each pipeline owns one half of the chain and sweeps it in six slots:
+
+=========  =======================================  ===============================
+pipeline   slot order in every sweep                variable positions touched
+=========  =======================================  ===============================
+A          T01, 2, 3, 4, 5, 6                       0 to 6
+B          T1312, 11, 10, 9, 8, 7                   5 to 11
+=========  =======================================  ===============================
+
+Global slot g runs from 0 to 49. Pipeline A works in slots 0 to 47, on its
+group ``g mod 6`` of the order above. Pipeline B works in slots 2 to 49, on its
+group ``(g - 2) mod 6``. In every slot the two pipelines touch disjoint
+variable positions, so their order inside a slot does not matter. Eight sweeps
+update every check position eight times.
+
+Rows of a middle slot for check position t run in the order
+``r = (t + k) mod 3`` for k = 0, 1, 2. With this order a variable block (v, c) is
+always touched at row index ``k = (-v - c) mod 3``, whichever slot touches it, so
+two slots that share a block are at least two rows apart in time.
+
+Termination slots
+~~~~~~~~~~~~~~~~~
+
+In slot T01 pipeline A processes check positions 0 and 1 together. Combined row
+r pairs row r of position 0 with row (r + 2) mod 3 of position 1, which uses
+every column exactly once. With ``u = (r + c) mod 3``, lane c works on:
+
+* u = 0: position 0's check, variable block (0, c), shift s(r, c), group 0;
+* u = 1: position 1's check, block (1, c), shift s((r + 2) mod 3, c), group 1;
+* u = 2: position 1's check, block (0, c), shift s((r + 2) mod 3, c), group 1.
+
+In slot T1312 pipeline B processes check positions 13 and 12. Combined row r
+pairs row r of position 13 with row (r + 1) mod 3 of position 12:
+
+* u = 2: position 13's check, block (11, c), shift s(r, c), group 0;
+* u = 0: position 12's check, block (11, c), shift s((r + 1) mod 3, c), group 1;
+* u = 1: position 12's check, block (10, c), shift s((r + 1) mod 3, c), group 1.
+
+A CNU then computes two check nodes with the same index k at once, one per
+group, and their two states fill one 64-bit state word.
+
+The combined rows run in the order 0, 2, 1 in T01 and 1, 2, 0 in T1312. These
+are the only orders in which every block that the next slot touches again is
+left at least one whole row earlier. Inside the slot, consecutive combined rows
+still share blocks of position 0 (or 11), and the hazard rule on the shifts
+keeps every such read after the write.
+
+Sequential meaning
+~~~~~~~~~~~~~~~~~~
+
+With no hazard (see below) the pipelined decoder gives exactly the result of
+this sequential procedure, which the model implements: for g = 0 to 49, for
+each pipeline active in slot g, for each row of its slot in order, update every
+check of the row from the current posteriors and write the new posteriors.
+Checks within a row share no variable.
+
+Early finish
+~~~~~~~~~~~~
+
+A slot of one pipeline is clean when every check it updated had even parity and
+no posterior changed sign. After global slot g, for g = 7 to 47, the arbiter
+finishes the frame early when both pipelines were clean in every slot from
+g - 5 to g. Those six slots update every check once, and no hard decision moved
+during them, so the stored hard decisions satisfy every check: they are a
+codeword.
+
+The decision is final. It is taken once all updates of slot g have returned,
+which is before any word of slot g + 1 is complete, and from then on every
+posterior write of slot g + 1 or later is dropped. Updates of slot g that are
+still waiting to be written are written. Both pipelines stop issuing steps and
+their clocks are gated once they have drained. The output still starts at F.
+
+The status word reports convergence and the sweeps kept: ``floor(g / 6) + 1``
+for a frame finished after slot g, and 8 otherwise.
+
+Memories
+--------
+
+All 46 memories are single-port macros behind the wrappers ``ldpc_sram_256x64``
+and ``ldpc_sram_64x256``. A read issued in cycle t (address and ``ce_in``
+sampled at the end of t) gives data during cycle t + 1, which the user
+captures at the end of t + 1. The macros have no write mask.
+
+===============  ===================  =====  =========================================
+group            macro                count  organisation
+===============  ===================  =====  =========================================
+channel LLR      fakeram_256x64       12     beat m at macro m mod 12, word m div 12,
+                                             LLR i of the beat in bits 5i+4:5i
+posterior        fakeram7_64x256      18     32 posteriors of one block per word,
+                                             lift index 32w + i in bits 8i+7:8i
+check state      fakeram_256x64       16     two check states per word, 8 per pipeline
+===============  ===================  =====  =========================================
+
+Posterior map
+~~~~~~~~~~~~~
+
+A block (p, c) has six words w = 0 to 5. Column macro c (``u_post[c]``, c = 0
+to 15) holds 64 of column c's 72 words: word w of position p at address
+``5p + w`` for p <= 7 and w <= 4, and at ``40 + 6(p - 8) + w`` for p >= 8. Word 5
+of positions 0 to 7 lies in the overflow macro of the column's half: macro 16
+for columns 0 to 7 and macro 17 for columns 8 to 15, at address
+``8 (c mod 8) + p``.
+
+Each column macro serves lane c of pipeline A, lane c of pipeline B, the
+loader and the unpacker. An overflow macro serves lanes of eight columns of
+both pipelines, the loader and the unpacker.
+
+Check-state map
+~~~~~~~~~~~~~~~
+
+Each pipeline has eight check-state macros. Its word index is
+``192 r + k`` in a termination slot (one word per check pair, group 0 in bits
+27:0 and group 1 in bits 59:32) and ``576 + 288 j + 96 r + floor(k / 2)`` for
+its j-th middle position (A: positions 2 to 6, B: positions 11 down to 7), with
+check k even in bits 27:0 and k odd in bits 59:32. Word index x lies in macro
+``x mod 8`` at address ``x div 8``. A step's P/2 (or P) consecutive words fall
+in different macros. Reads are issued in phase 0 of a step and writes in
+phase 1, so the state macros never see two requests in one cycle.
+
+Lanes
+-----
+
+Each pipeline has 16 column lanes, one per column. A step is two cycles,
+phase 0 and phase 1. Pipeline A's steps start on even cycles and pipeline B's
+on odd cycles (B0 is odd), so on a column macro the even cycles belong to lane
+c of A and the odd cycles to lane c of B.
+
+In a row with shift s, lane c starts at group a = s / P of its block (a group
+is P consecutive posteriors) and feeds group ``(a + n) mod S`` in step n. With
+G = 32 / P groups per word, w0 = floor(s / 32) is the first word and
+r0 = a mod G its first group. When r0 is not 0, word w0 is split: its head is
+fed in the row's first G - r0 steps and its tail in the last r0 steps.
+
+A lane holds three word registers and updates words in place. A word, or a
+piece of the split word, is read into a free register, fed to the CNUs from
+that register, receives its updated groups back into the same slots, and is
+written from it. Slots that are not updated keep the values read, which is
+what the missing write mask needs.
+
+* Pieces. A row has seven pieces when r0 is not 0: the head of w0, the five
+  whole words that follow, and the tail of w0. Without a split it has six whole
+  words. The tail is read again, so it sees the head's write.
+* Reads. The first piece of a row is read in phase 0 of step -1 (the last step
+  of the row before). A piece whose first group is fed in step n is read in
+  phase 0 of step n - 1. A read issued in step n is captured at the end of step
+  n, so the register is loaded one cycle after the macro gives the data.
+* Feed. The CNU input stage captures the group of step n at the end of its
+  phase 1.
+* Returns. The updated group of step n comes back at the end of phase 1 of step
+  n + 3 (a CNU latency of three steps) into the slots it came from.
+* Writes. A piece is written once all of its groups have returned, so at the
+  earliest in phase 0 of step n_last + 4. A lane makes at most one access per
+  step, in phase 0, and a read goes first. A write waits for the next phase 0
+  with no read of its own lane and, for an overflow word, for the overflow
+  macro's grant. The register is free again after the write.
+
+A lane therefore reads and writes seven pieces per row (six when aligned).
+At P = 4 a row is 48 steps long, so a lane uses its macro in at most 14 of its
+48 turns, and three registers are always enough: the tail of one row, the head
+of the next and the last whole word overlap at the row boundary. The schedule
+replay proves this bound.
+
+Overflow port rule
+~~~~~~~~~~~~~~~~~~
+
+In any cycle at most one lane reads an overflow macro. This follows from the
+shifts (the schedule replay proves it, and the RTL counts any breach as a
+hazard error). Writes to an overflow macro are granted in cycles with no read,
+to the lowest column with a word waiting.
+
+Loader and unpacker access
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loader and the unpacker use a posterior macro in any cycle in which its
+owning lane (or, on an overflow macro, every lane) makes no access. The
+unpacker goes before the loader. Their accesses never delay a lane.
+
+Hazards
+~~~~~~~
+
+A read of a posterior word must come after the write that carries every earlier
+update of it in the sequential order. Within a middle slot and between slots
+this holds by the row order. In a termination slot, consecutive combined rows
+share blocks of position 0 (slot T01) or 11 (slot T1312), and the hazard rule
+on the shifts keeps every such read at least one cycle after the write.
+
+The meeting-point arbiter checks it in hardware. Every cycle it compares the
+(position, word) that each lane of each pipeline will read in its next phase 0
+with the words that the same column's lane holds for a pending write, in both
+pipelines. The result is registered once and, one cycle later, holds
+both pipelines for one step (no read, no feed, step counters held) and adds one
+to the ring's ``HAZARD_COUNT``. A hold moves the rest of the decode one step
+later against the fixed frame timeline, which breaks the fixed budget, so the
+testbench requires the count to stay 0.
+
+Schedule replay
+~~~~~~~~~~~~~~~
+
+The schedule does not depend on data. The model replays it cycle by cycle for
+one whole decode at word level (every lane read and write by the rules above)
+and proves for the chosen shifts that no overflow macro is read twice in a
+cycle, that no lane needs more than three word registers, and that no word is
+read while an earlier write of it is pending. One replay covers every frame.
+The replay leaves out the loader and the unpacker, whose accesses never delay a
+lane; their deadlines are asserted in the RTL and checked by the testbench.
+
+Frame timeline
+--------------
+
+================================================  ==================================
+event                                             cycles after the accepted in_sof
+================================================  ==================================
+input beat m written to the channel buffer        m (m = 0 to 3,071), plus pipeline
+pipeline A, step s                                A0 + 2s, 48 slots
+pipeline B, step s                                B0 + 2s, 48 slots
+first output beat, then 449 more, one per cycle   F
+next accepted in_sof                              frame spacing or later
+================================================  ==================================
+
+Posterior memory holds exactly one frame, so frames hand over position by
+position. The unpacker reads position t of frame n, then the loader writes
+position t of frame n + 1 from the channel buffer, and only then does frame n + 1's
+pipeline reach position t. The channel buffer keeps each beat until the same
+beat of the next frame replaces it. Positions 10 and 11 of frame n + 1 arrive
+after the unpacker has passed them and are loaded just behind the input, so
+B0 is set by the last beat (3,071) plus the loader's delay. At P = 4 frame
+n + 1's pipeline A starts 840 cycles after frame n's first output beat, and
+position t is needed 288 (t - 1) cycles after that for t >= 2.
+
+The output starts at F, 105 cycles after pipeline B's last step (at P = 4),
+which leaves the drain, the last writes and the unpacker's read-ahead. The
+unpacker reads each position after the last write of it.
+
+Frame rules
+-----------
+
+The input has no backpressure. A frame is an ``in_sof`` beat followed by 3,071
+consecutive beats with ``in_valid`` high. ``in_sof`` counts only with
+``in_valid``.
+
+* An ``in_sof`` is accepted when the input is not inside a frame and at least
+  one frame spacing has passed since the last accepted ``in_sof``. Otherwise the
+  ``in_sof`` and the beats up to the next accepted ``in_sof`` are dropped.
+* A gap (``in_valid`` low) inside a frame, or an ``in_sof`` inside a frame,
+  aborts the frame. The aborted frame is not decoded and produces no output.
+  Beats up to the next accepted ``in_sof`` are dropped, including that
+  ``in_sof``.
+* Beats with ``in_valid`` high outside a frame and without an accepted
+  ``in_sof`` are dropped.
+
+Dropped beats and aborted frames are counted in the ring. Beats sampled while
+the clk domain is in reset, and in the first three rising edges of clk after
+``rst_n`` rises, are dropped and not counted. An ``in_sof`` sampled at the
+fourth rising edge or later is accepted under the rules above.
+
+Clocks, resets and modes
+------------------------
+
+============  ==========================  ======================
+clock         period                      relation
+============  ==========================  ======================
+clk           677.9 ps in func, 10 ns     main
+              in shift
+ring_clk      5 ns in func, 10 ns in      asynchronous to clk
+              shift
+============  ==========================  ======================
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-flop synchronizer in its own
+domain. Every other register uses the synchronized reset synchronously, so
+all but the synchronizers can be scan flops. The minimum reset length is four
+cycles of the domain's own clock, with that clock running. Every clock gate is
+open while its domain is in reset.
+
+A reset of the clk domain alone ends every frame in flight without output,
+clears the clk-side counters and sets the clk-side offset to 1 until the next
+transfer from the ring. The ring keeps its registers, and its counter copies
+show the cleared counters after the next snapshot. A reset of the ring domain
+alone resets the ring registers (offset 1) and drops any packet in the node.
+The clk side keeps its offset until the next transfer, and a frame that has
+latched its offset keeps it.
+
+The offset crosses from the ring to clk, and a snapshot of the counters from
+clk to the ring, under one four-phase request and acknowledge handshake that
+repeats without pause. The ring side holds the offset in a register without
+reset while its request is high. The clk side loads the snapshot registers
+(without reset) when it sees the request, then acknowledges, and the ring side
+copies the snapshot when it sees the acknowledge. A reset of either side
+returns its handshake signal to 0 and the exchange restarts.
+
+============  ==========================================================
+mode          case analysis
+============  ==========================================================
+func          ``scan_en = 0``, ``test_mode = 0``
+shift         ``scan_en = 1``, ``test_mode = 1``
+============  ==========================================================
+
+There are 16 scan chains: chains 0 to 14 on clk and chain 15 on ring_clk. They
+are stitched after placement. In the RTL the scan outputs are tied low.
+
+Units
+-----
+
+======================================================  ================  =========================  ===================
+unit                                                    module            instance                   memories
+======================================================  ================  =========================  ===================
+input packer, channel buffer, posterior loader          ldpc_in_packer    u_in_packer                12 channel
+check-node pipeline with lanes and alignment selectors  ldpc_cn_pipe      u_pipe_a, u_pipe_b         none
+edge memory: posterior and check-state macros, ports    ldpc_edge_mem     u_edge_mem                 18 posterior,
+                                                                                                     16 check state
+meeting-point arbiter and frame sequencer               ldpc_meet_arb     u_meet_arb                 none
+output unpacker                                         ldpc_out_unpack   u_out_unpack               none
+register ring node                                      ldpc_ring_node    u_ring_node                none
+======================================================  ================  =========================  ===================
+
+Memory instances are ``g_chan[i].u_ram`` in the packer, ``g_post[i].u_ram``,
+``g_state_a[i].u_ram`` and ``g_state_b[i].u_ram`` in the edge memory; each
+wrapper holds the macro as ``u_macro``. The floorplan scripts find them by
+these names.
