@@ -122,7 +122,7 @@ address   name                access  meaning
 0x4       FRAMES_DROPPED      RO      rejected in_sof beats and aborted frames, wraps
 0x5       BEATS_DROPPED       RO      dropped input beats, stops at 0xFFFF
 0x6       HAZARD_COUNT        RO      meeting-point hazard holds, stops at 0xFFFF
-0x7       SATURATION_COUNT    RO      steps in which some posterior update clipped, stops at 0xFFFF
+0x7       SATURATION_COUNT    RO      decoded frames with a saturated extrinsic in a kept slot, wraps
 0x8       SYNDROME            RO      [13:0] bit t: some check of position t had odd parity
                                       at its last update in the last decoded frame
 0x9       LAST_STATUS         RO      status word of the last frame whose output started

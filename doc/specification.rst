@@ -63,7 +63,7 @@ Every variable block has degree 3. A middle check node has degree 16. Check
 positions 0, 1, 12 and 13 are terminated and have fewer edges.
 
 The 48 shift values are multiples of 8 and are chosen by the model
-(``model/ldpc_model.py --search``) for these rules, which it checks again on
+(``model/ldpc_model.py search --seed N``) for these rules, which it checks again on
 every run:
 
 * girth at least 6 (no two check rows share two columns with equal shift
@@ -85,10 +85,15 @@ row 1's and column 13 in row 2's, so check position t is solved directly for
 position t's parity. Positions 10 and 11 carry data in columns 0 to 9 and
 parity in columns 10 to 15. Their 12 parity blocks (2,304 bits) are solved
 jointly from check positions 10 to 13 by elimination over GF(2). That system
-has rank 2,298 at most (summing the 192 rows of a block row gives all ones on
-its circulants), so free parity bits are set to zero and shifts are accepted
-only when the parity columns reach the rank of the whole matrix. Every data
-word can then be encoded. The encoder is in the model only.
+is never full rank (summing the 192 rows of a block row gives all ones on its
+circulants), so free parity bits are set to zero and shifts are accepted only
+when the parity columns reach the rank of the whole matrix. Every data word can
+then be encoded. With shifts that are multiples of 8 the code splits into
+eight interleaved copies of one lift-24 code, so the joint system has rank
+2,256 and 48 parity bits are free (see `Shift table and code checks`_). This
+is the price of the aligned lanes: the effective lifting for error-floor
+purposes is 24, not 192. The code's error rate was not simulated beyond the
+model's test frames. The encoder is in the model only.
 
 A frame carries 10 x 13 x 192 + 2 x 10 x 192 = 28,800 data bits.
 
@@ -108,14 +113,16 @@ columns and the stored state of its previous update:
    from the stored state. In a frame's first sweep of each pipeline every old
    message is 0 (check state is never cleared).
 2. Extrinsic q_c = p_c - m_c, kept exactly in 9 bits (-142 to 142).
-3. a_c = min(|q_c|, 15), s_c = (q_c < 0).
+3. a_c = min(|q_c|, 15), s_c = (q_c < 0). An extrinsic with |q_c| > 15 is a
+   saturation event.
 4. min1 = the least a_c, idx = the lowest column index holding it,
    min2 = the least a_c over the other members.
 5. min1' = max(min1 - beta, 0), min2' = max(min2 - beta, 0).
 6. S = XOR of s_c. New message n_c has sign S XOR s_c and magnitude
    ``(c == idx) ? min2' : min1'``.
-7. New posterior p'_c = q_c + n_c, clipped to -127 to 127. A clip is a
-   saturation event.
+7. New posterior p'_c = q_c + n_c. A posterior is always the channel LLR plus
+   the three current messages of its variable, so it stays within -60 to 60
+   and never needs clipping in 8 bits.
 8. The new state is {min1', min2', idx, sign of n_c for each member column}.
    Sign bits of columns that are not members are stored as 0.
 
@@ -362,9 +369,33 @@ B0 is set by the last beat (3,071) plus the loader's delay. At P = 4 frame
 n + 1's pipeline A starts 840 cycles after frame n's first output beat, and
 position t is needed 288 (t - 1) cycles after that for t >= 2.
 
-The output starts at F, 105 cycles after pipeline B's last step (at P = 4),
+The output starts at F, 121 cycles after pipeline B's last step,
 which leaves the drain, the last writes and the unpacker's read-ahead. The
 unpacker reads each position after the last write of it.
+
+The hand-over windows follow from the timeline. "Slack" is the time between
+the unpacker's read of a position (which ends 39 (t + 1) cycles after F for
+t <= 9) and the next frame's pipeline A reaching it, which the loader must fit
+in. Positions 10 and 11 of the next frame are loaded behind its input.
+
+=====================================================  ========  ========  ========
+window (cycles)                                        P = 4     P = 6     P = 8
+=====================================================  ========  ========  ========
+pipeline B's last step to F                            121       121       121
+F to the next frame's pipeline A start                 840       520       360
+slack for position 0                                   801       481       321
+slack for position 1                                   762       442       282
+slack for position t >= 2 grows per position by          249       153       105
+unpacker done with position 10 (after in_sof)          17,500    12,892    10,588
+next frame's first beat of position 10                 17,920    12,800    10,240
+next frame's pipeline B start                          18,497    13,377    10,817
+=====================================================  ========  ========  ========
+
+The slack grows with t, since pipeline A reaches one position per slot (T
+cycles) while the unpacker passes one every 39 cycles. At P = 6 and 8 the next
+frame's position 10 starts to arrive before the unpacker has read the current
+one, so the loader waits for the unpacker there, and still has 485 (P = 6) and
+229 (P = 8) cycles before pipeline B starts.
 
 Frame rules
 -----------
@@ -452,3 +483,115 @@ Memory instances are ``g_chan[i].u_ram`` in the packer, ``g_post[i].u_ram``,
 ``g_state_a[i].u_ram`` and ``g_state_b[i].u_ram`` in the edge memory; each
 wrapper holds the macro as ``u_macro``. The floorplan scripts find them by
 these names.
+
+Shift table and code checks
+---------------------------
+
+The shifts in use were found by ``model/ldpc_model.py search --seed 1``.
+``model/ldpc_model.py check`` proves every rule on them again, and the model's
+self-test runs it.
+
+========  =========  =========  =========
+column c  s(0, c)    s(1, c)    s(2, c)
+========  =========  =========  =========
+0         176        56         24
+1         104        40         32
+2         80         128        144
+3         112        24         0
+4         64         176        40
+5         32         8          80
+6         0          0          128
+7         144        120        48
+8         48         128        80
+9         64         72         136
+10        8          144        168
+11        0          96         56
+12        112        40         144
+13        32         88         24
+14        88         48         32
+15        16         112        40
+========  =========  =========  =========
+
+Search
+~~~~~~
+
+Random sampling almost never meets the girth rule, so the search is
+constructive. A lane only sees the shifts of its own column, and its rows
+follow each other in a pattern that depends on ``c mod 3`` alone. We first
+replay every pair of consecutive rows of one lane for all 576 pairs of shift
+values, which leaves 4,926 allowed shift triples for columns with ``c mod 3``
+of 0 or 1 and 9,936 for the others. Columns are then placed by backtracking in
+random order, 10 to 15 first. The girth rule and the overflow port rule are
+both "all different" rules: the shift differences of two check rows over their
+shared columns, and the word-5 read steps of the lanes of one overflow macro in
+one row. Once columns 10 to 15 are placed, the joint system is checked on one
+interleaved copy of the code (see below). A complete table then goes through
+the full replay and the rank check of the whole matrix.
+
+Girth
+~~~~~
+
+Over all 42 check rows of the terminated chain, 75 pairs share two or more
+variable blocks (termination rows included). In none of them do two shared
+columns have the same shift difference modulo 192, so the girth is at least 6.
+
+Rank
+~~~~
+
+Because every shift is a multiple of 8, a check k only meets lift indices
+equal to k modulo 8. The code is therefore eight interleaved copies of one
+lift-24 code, and each copy keeps the six dependencies that sum the rows of a
+block row. The ranks are:
+
+==========================================================  =========  ===========
+matrix                                                      rank       of
+==========================================================  =========  ===========
+joint system (checks 10 to 13, parity of positions 10, 11)  2,256      2,304
+parity columns                                              8,016      8,064
+whole matrix (36,864 columns)                               8,016      8,064
+==========================================================  =========  ===========
+
+The parity columns reach the rank of the whole matrix, so every data word can
+be encoded. The encoder sets the 48 free parity bits of positions 10 and 11 to
+zero, where general shifts of lift 192 would leave six.
+
+The whole-matrix rank is found by elimination. Checks 0 to 9 each hold a
+permutation block in their own position's parity columns, so they are
+independent and clear those columns from checks 10 and 11. The 2,304 remaining
+rows are reduced on the joint columns, and every row combination that the joint
+elimination sends to zero is checked to be zero on the data columns as well.
+The check takes under a second.
+
+Schedule replay at P = 4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay follows `Lanes`_ and `Overflow port rule`_ with two details that
+the RTL must share. A lane writes its pieces in the order in which it read
+them. An overflow write is requested in a phase 0 in which the lane does not
+read, and the grant goes to the lowest requesting column of that pipeline when
+no lane reads the macro in that cycle.
+
+=============================================  ===============
+figure                                         value
+=============================================  ===============
+cycles replayed (first read to last write)     2,558 to 16,969
+last write of pipeline A                       16,390
+piece reads, both pipelines                    30,912
+word registers in use per lane, at most        3
+overflow reads                                 3,264
+overflow reads of one macro in one cycle       at most 1
+longest wait of an overflow write              2 steps
+least gap from a write to a read of its word   4 cycles
+=============================================  ===============
+
+The least gap counts from the cycle of the write to the cycle of the next read
+of the same word in the sequential order, over both pipelines. It is 4 cycles,
+so the hazard compare, which looks one cycle ahead, never sees a write that is
+issued in the cycle before the read.
+
+At P = 8 the same table fails the replay. A lane needs up to 7 word registers
+and 33 reads come before the write of their word, which agrees with P = 8 not
+being a decoding configuration. We also looked for one table that passes both
+replays. With the lane rules of both sizes only 96 shift triples remain for
+columns with ``c mod 3`` of 0 or 1 (216 for the others), and in 583 attempts
+the search never placed all of columns 10 to 15, so no such table is known.
