@@ -50,6 +50,10 @@ lift index). There is no backpressure: the tile accepts or drops every beat.
   ``in_sof`` and the beats after it, the beats after an abort, and beats with
   ``in_valid`` but no accepted frame. Such beats add to ``BEATS_DROPPED``. Each
   rejected ``in_sof`` and each aborted frame adds one to ``FRAMES_DROPPED``.
+* An ``in_sof`` inside a frame counts twice in ``FRAMES_DROPPED`` (the aborted
+  frame and the rejected ``in_sof``) and its beat once in ``BEATS_DROPPED``.
+* An aborted frame uses up a frame number, and the frame spacing counts from
+  its ``in_sof``.
 * Beats sampled while ``rst_n`` is low, or at the first three rising edges of
   clk after it rises, are dropped without being counted. From the fourth edge
   on an ``in_sof`` is accepted.
@@ -108,6 +112,9 @@ between them. When the 30th bit arrives the node looks at the whole packet:
 A write to a read-only or unused address changes nothing and still sets done.
 A read of an unused address returns 0. Idle bits pass through as 0. While
 ``ring_rst_n`` is low ``ring_out`` is 0 and a packet inside the node is lost.
+Bits sampled at the first two rising edges of ``ring_clk`` after ``ring_rst_n``
+rises are ignored, while the reset synchronizer releases. A start bit at the
+third edge or later begins a packet.
 
 Registers
 ~~~~~~~~~
@@ -121,7 +128,8 @@ address   name                access  meaning
 0x3       FRAMES_CONVERGED    RO      of those, frames that finished early, wraps
 0x4       FRAMES_DROPPED      RO      rejected in_sof beats and aborted frames, wraps
 0x5       BEATS_DROPPED       RO      dropped input beats, stops at 0xFFFF
-0x6       HAZARD_COUNT        RO      meeting-point hazard holds, stops at 0xFFFF
+0x6       HAZARD_COUNT        RO      schedule errors, stops at 0xFFFF: hazard holds, refused
+                                      or colliding lane accesses, loader or unpacker deadlines
 0x7       SATURATION_COUNT    RO      decoded frames with a saturated extrinsic in a kept slot, wraps
 0x8       SYNDROME            RO      [13:0] bit t: some check of position t had odd parity
                                       at its last update in the last decoded frame
