@@ -1,0 +1,359 @@
+// Column lane of a check-node pipeline. It reads the pieces of its column's
+// words into three word registers in turn, feeds one group of P posteriors a
+// step to the CNUs, takes the updated group back into the same slots three
+// steps later and writes each word once all of its groups have returned. The
+// plan of the next step is computed one cycle ahead, so the next read can be
+// shown for the hazard compare and every memory request leaves from registers.
+module ldpc_lane #(
+    parameter integer CNU_COUNT = 4,
+    parameter integer PIPE = 0,
+    parameter integer COLUMN = 0
+) (
+    input  wire                     clk,
+    input  wire                     rst,
+    input  wire                     scan_en,
+    input  wire                     restart,
+    input  wire                     phase,
+    input  wire                     advance,
+    input  wire                     plan_boundary,
+    input  wire                     plan_last,
+    input  wire                     plan_feed,
+    input  wire                     plan_next_valid,
+    input  wire                     current_term,
+    input  wire [3:0]               current_check,
+    input  wire [1:0]               current_row,
+    input  wire [1:0]               current_tag,
+    input  wire                     next_term,
+    input  wire [3:0]               next_check,
+    input  wire [1:0]               next_row,
+    input  wire [1:0]               next_tag,
+    input  wire                     read_enable,
+    input  wire                     present,
+    input  wire                     return_valid,
+    input  wire [8*CNU_COUNT-1:0]   return_data,
+    input  wire [3:0]               write_ok,
+    input  wire [3:0]               drop,
+    input  wire                     flush,
+    output wire [8*CNU_COUNT-1:0]   feed_data,
+    output wire                     feed_in_b,
+    output wire                     next_rd_valid,
+    output wire [3:0]               next_rd_pos,
+    output wire [2:0]               next_rd_word,
+    output wire [2:0]               pend_valid,
+    output wire [11:0]              pend_pos,
+    output wire [8:0]               pend_word,
+    output wire                     post_req,
+    output wire                     post_we,
+    output wire [3:0]               post_pos,
+    output wire [2:0]               post_word,
+    output wire [255:0]             post_wdata,
+    input  wire [255:0]             post_rdata,
+    input  wire                     post_grant,
+    output wire                     occupied
+);
+
+    `include "ldpc_shift_table.vh"
+
+    localparam integer P = CNU_COUNT;
+    localparam integer G = 32 / P;
+    localparam integer S = 192 / P;
+    localparam integer GROUP_BITS = (G == 8) ? 3 : ((G == 4) ? 2 : 1);
+    localparam integer CNU_BITS = (P == 4) ? 2 : ((P == 8) ? 3 : 4);
+    localparam integer WIDTH = 8 * P;
+    localparam integer CLASS = COLUMN % 3;
+    localparam [1:0] COLUMN_CLASS = CLASS[1:0];
+    localparam [3:0] COLUMN_INDEX = COLUMN[3:0];
+    localparam integer LAST = S - 1;
+    localparam integer LAST_IN_WORD = G - 1;
+    localparam [5:0] LAST_INDEX = LAST[5:0];
+    localparam [GROUP_BITS-1:0] LAST_GROUP = LAST_IN_WORD[GROUP_BITS-1:0];
+
+    // row parameters: {in_b, position, start group}
+    function automatic [10:0] row_parameters;
+        input       term;
+        input [3:0] check;
+        input [1:0] row;
+        reg   [2:0] sum;
+        reg   [1:0] u;
+        reg   [1:0] shift_row;
+        reg   [3:0] position;
+        reg         in_b;
+        reg   [8:0] shift;
+        begin
+            sum = {1'b0, row} + {1'b0, COLUMN_CLASS};
+            u = (sum >= 3'd3) ? sum[1:0] + 2'd1 : sum[1:0];
+            shift_row = row;
+            position = check - {2'b00, u};
+            in_b = 1'b1;
+            if (term && PIPE == 0) begin
+                position = (u == 2'd1) ? 4'd1 : 4'd0;
+                shift_row = (u == 2'd0) ? row : ((row == 2'd0) ? 2'd2 : row - 2'd1);
+                in_b = (u != 2'd0);
+            end
+            if (term && PIPE != 0) begin
+                position = (u == 2'd1) ? 4'd10 : 4'd11;
+                shift_row = (u == 2'd2) ? row : ((row == 2'd2) ? 2'd0 : row + 2'd1);
+                in_b = (u != 2'd2);
+            end
+            shift = {1'b0, ldpc_shift(shift_row, COLUMN_INDEX)};
+            row_parameters = {in_b, position, shift[CNU_BITS +: 6]};
+        end
+    endfunction
+
+    function automatic [2:0] rotate;
+        input [2:0] value;
+        begin
+            rotate = {value[1:0], value[2]};
+        end
+    endfunction
+
+    wire [10:0] current_parameters = row_parameters(current_term, current_check, current_row);
+    wire [10:0] next_parameters = row_parameters(next_term, next_check, next_row);
+    wire [5:0]  next_start = next_parameters[5:0];
+
+    // plan of the next step
+    reg                  plan_read;
+    reg [3:0]            plan_position;
+    reg [2:0]            plan_word;
+    reg [1:0]            plan_tag;
+    reg [2:0]            plan_register;
+    reg [GROUP_BITS-1:0] plan_group;
+    reg                  plan_piece_last;
+    reg [5:0]            plan_index;
+    reg                  plan_in_b;
+
+    wire [10:0] step_parameters = plan_boundary ? next_parameters : current_parameters;
+    wire [5:0]  index_next = plan_boundary ? next_start : ((plan_index == LAST_INDEX) ? 6'd0 : plan_index + 6'd1);
+    wire [GROUP_BITS-1:0] group_next = index_next[GROUP_BITS-1:0];
+    wire [5:0]  word_index = index_next >> GROUP_BITS;
+    wire [5:0]  first_word = next_start >> GROUP_BITS;
+    wire [2:0]  word_after = (word_index[2:0] == 3'd5) ? 3'd0 : word_index[2:0] + 3'd1;
+    wire        piece_start = plan_boundary | (group_next == 0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            plan_read <= 1'b0;
+            plan_register <= 3'b100;
+            plan_index <= 6'd0;
+        end else if (advance) begin
+            plan_index <= index_next;
+            plan_group <= group_next;
+            plan_piece_last <= plan_last | (group_next == LAST_GROUP);
+            plan_in_b <= step_parameters[10];
+            if (restart) begin
+                plan_register <= 3'b100;
+            end else if (plan_feed & piece_start) begin
+                plan_register <= rotate(plan_register);
+            end
+            if (plan_last) begin
+                plan_read <= plan_next_valid;
+                plan_position <= next_parameters[9:6];
+                plan_word <= first_word[2:0];
+                plan_tag <= next_tag;
+            end else begin
+                plan_read <= plan_feed & (group_next == LAST_GROUP);
+                plan_position <= step_parameters[9:6];
+                plan_word <= word_after;
+                plan_tag <= plan_boundary ? next_tag : current_tag;
+            end
+        end
+    end
+
+    // feed select and return history
+    reg [2:0]            feed_register;
+    reg [GROUP_BITS-1:0] feed_group;
+    reg                  feed_last;
+    reg                  feed_b;
+    reg [2:0]            history_register [0:2];
+    reg [GROUP_BITS-1:0] history_group [0:2];
+    reg                  history_last [0:2];
+
+    always @(posedge clk) begin
+        if (~phase) begin
+            if (advance) begin
+                feed_register <= plan_register;
+                feed_group <= plan_group;
+                feed_last <= plan_piece_last;
+                feed_b <= plan_in_b;
+            end
+            history_register[0] <= feed_register;
+            history_group[0] <= feed_group;
+            history_last[0] <= feed_last;
+            history_register[1] <= history_register[0];
+            history_group[1] <= history_group[0];
+            history_last[1] <= history_last[0];
+            history_register[2] <= history_register[1];
+            history_group[2] <= history_group[1];
+            history_last[2] <= history_last[1];
+        end
+    end
+
+    assign feed_in_b = feed_b;
+
+    wire [2:0]            return_register = history_register[2];
+    wire [GROUP_BITS-1:0] return_group = history_group[2];
+    reg  [2:0]            load_select;
+    wire                  capturing = |load_select;
+
+    // A return that meets a read capture in the lane is taken one cycle later,
+    // at the end of phase 0, while the CNU still holds it. The word registers
+    // then share one input select per lane instead of one per register.
+    reg                   deferred;
+    wire                  return_now = (return_valid & ~capturing) | deferred;
+    wire                  return_last = return_now & history_last[2];
+
+    // word registers
+    reg  [2:0] busy;
+    reg  [2:0] complete;
+    reg  [3:0] tag_position [0:2];
+    reg  [2:0] tag_word [0:2];
+    reg  [1:0] tag_slot [0:2];
+    reg  [2:0] read_pointer;
+    reg  [2:0] write_pointer;
+    reg        write_ready;
+
+    wire [255:0]     lane_input = capturing ? post_rdata : {G{return_data}};
+    wire [WIDTH-1:0] group_value [0:3*G-1];
+    wire [WIDTH-1:0] feed_terms [0:3*G];
+
+    assign feed_terms[0] = {WIDTH{1'b0}};
+
+    genvar slot;
+    genvar group;
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : g_register
+            for (group = 0; group < G; group = group + 1) begin : g_group
+                wire       return_hit = return_now & return_register[slot] & (return_group == group);
+                wire       group_clock;
+                reg [WIDTH-1:0] value;
+
+                ldpc_clock_gate u_gate (
+                    .clk         (clk),
+                    .enable      (load_select[slot] | return_hit | rst),
+                    .test_enable (scan_en),
+                    .gclk        (group_clock)
+                );
+
+                always @(posedge group_clock) begin
+                    value <= lane_input[WIDTH * group +: WIDTH];
+                end
+
+                assign group_value[G * slot + group] = value;
+                assign feed_terms[G * slot + group + 1] = feed_terms[G * slot + group]
+                    | ({WIDTH{feed_register[slot] & (feed_group == group)}} & value);
+            end
+        end
+    endgenerate
+
+    assign feed_data = feed_terms[3 * G];
+
+    // write candidate
+    wire [255:0] register_word [0:2];
+
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : g_word
+            for (group = 0; group < G; group = group + 1) begin : g_part
+                assign register_word[slot][WIDTH * group +: WIDTH] = group_value[G * slot + group];
+            end
+        end
+    endgenerate
+
+    assign post_wdata = ({256{write_pointer[0]}} & register_word[0])
+                      | ({256{write_pointer[1]}} & register_word[1])
+                      | ({256{write_pointer[2]}} & register_word[2]);
+
+    wire [3:0] head_position = ({4{write_pointer[0]}} & tag_position[0])
+                             | ({4{write_pointer[1]}} & tag_position[1])
+                             | ({4{write_pointer[2]}} & tag_position[2]);
+    wire [2:0] head_word = ({3{write_pointer[0]}} & tag_word[0])
+                         | ({3{write_pointer[1]}} & tag_word[1])
+                         | ({3{write_pointer[2]}} & tag_word[2]);
+    wire [1:0] head_slot = ({2{write_pointer[0]}} & tag_slot[0])
+                         | ({2{write_pointer[1]}} & tag_slot[1])
+                         | ({2{write_pointer[2]}} & tag_slot[2]);
+    wire       head_busy = |(busy & write_pointer);
+    wire       head_complete = |((complete | ({3{return_last}} & return_register)) & write_pointer);
+    wire       head_drop = head_busy & (drop[head_slot] | (flush & ~head_complete));
+
+    // memory access
+    wire read_now = ~phase & plan_read & read_enable;
+    wire write_now = write_ready & ~read_now;
+
+    assign post_req = read_now | write_now;
+    assign post_we = write_now;
+    assign post_pos = read_now ? plan_position : head_position;
+    assign post_word = read_now ? plan_word : head_word;
+
+    integer index;
+
+    always @(posedge clk) begin
+        if (rst | restart) begin
+            deferred <= 1'b0;
+            busy <= 3'b000;
+            complete <= 3'b000;
+            read_pointer <= 3'b001;
+            write_pointer <= 3'b001;
+            load_select <= 3'b000;
+            write_ready <= 1'b0;
+        end else if (~phase) begin
+            deferred <= 1'b0;
+            write_ready <= 1'b0;
+            load_select <= read_now ? read_pointer : 3'b000;
+            if (read_now) begin
+                read_pointer <= rotate(read_pointer);
+            end
+            if (write_now & post_grant) begin
+                write_pointer <= rotate(write_pointer);
+            end
+            for (index = 0; index < 3; index = index + 1) begin
+                if (return_last & return_register[index]) begin
+                    complete[index] <= 1'b1;
+                end
+                if (read_now & read_pointer[index]) begin
+                    busy[index] <= 1'b1;
+                    complete[index] <= 1'b0;
+                    tag_position[index] <= plan_position;
+                    tag_word[index] <= plan_word;
+                    tag_slot[index] <= plan_tag;
+                end else if (write_now & post_grant & write_pointer[index]) begin
+                    busy[index] <= 1'b0;
+                end
+            end
+        end else begin
+            deferred <= return_valid & capturing;
+            load_select <= 3'b000;
+            write_ready <= head_busy & head_complete & write_ok[head_slot] & ~head_drop;
+            if (head_drop) begin
+                write_pointer <= rotate(write_pointer);
+            end
+            for (index = 0; index < 3; index = index + 1) begin
+                if (return_last & return_register[index]) begin
+                    complete[index] <= 1'b1;
+                end
+                if (head_drop & write_pointer[index]) begin
+                    busy[index] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // hazard compare view
+    assign next_rd_valid = present & plan_read;
+    assign next_rd_pos = plan_position;
+    assign next_rd_word = plan_word;
+    assign pend_valid = busy;
+    assign pend_pos = {tag_position[2], tag_position[1], tag_position[0]};
+    assign pend_word = {tag_word[2], tag_word[1], tag_word[0]};
+    assign occupied = |busy;
+
+`ifndef SYNTHESIS
+    // a read must find its register free, a return must find its piece
+    always @(posedge clk) begin
+        if (!rst) begin
+            assert (!(read_now && |(busy & read_pointer)));
+            assert (!(return_now && !(|(busy & return_register)) && !flush && drop == 4'd0));
+        end
+    end
+`endif
+
+endmodule
