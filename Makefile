@@ -1,0 +1,115 @@
+# Fagnano-LDPC tile build
+#
+# A stage is redone when the content of one of its inputs changes. Each
+# stage has a stamp file holding the hash of its inputs, rewritten only when
+# that hash changes, and the stage's outputs depend on the stamp alone.
+
+DESIGN := ldpc_tile
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SDC_FILE := flow/constraints/$(DESIGN)_func.sdc
+RTL_DIR := rtl
+FLOW_DIR := flow/$(DESIGN)
+THREADS := 8
+
+include tools/tools.mk
+
+export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place picture check_floorplan FORCE
+
+all: place
+
+synth: $(NETLIST)
+
+# $(call stamp,FILE,INPUTS)
+define stamp
+	@mkdir -p $(dir $1)
+	@sha256sum $2 | sha256sum | cut -d' ' -f1 > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# $(call layout_stage,STAGE,SCRIPT)
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	/usr/bin/time -f '$1: %e s, %M kB' -o $(LAYOUT_DIR)/logs/$1.time \
+	  $(PNR_RUN) $(FLOW_DIR)/$2.tcl 2>&1 | tee $(LAYOUT_DIR)/logs/$1.log > /dev/null
+	@cat $(LAYOUT_DIR)/logs/$1.time
+endef
+
+LAYOUT_COMMON := flow/lib/stage.tcl $(FLOW_DIR)/setup.tcl $(wildcard flow/constraints/*.sdc)
+
+# Floorplan: die and rows, scan flops, pins, macros, taps, power grid
+$(LAYOUT_DIR)/1_floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/floorplan.tcl $(NETLIST))
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha
+	$(call layout_stage,1_floorplan,floorplan)
+
+# The scan swap reads the synchronizer instances from the RTL.
+$(LAYOUT_DIR)/synchronizers.txt: FORCE
+	@mkdir -p $(@D)
+	@grep -hE '^\s*ldpc_(reset_)?sync\b' $(RTL_DIR)/*.v | sort > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LAYOUT_DIR)/2_scan.sha: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/synchronizers.txt FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/scan_swap.tcl $(LAYOUT_DIR)/synchronizers.txt $(LAYOUT_DIR)/1_floorplan.sha)
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/2_scan.sha
+	$(call layout_stage,2_scan,scan_swap)
+
+$(LAYOUT_DIR)/3_pins.sha: $(LAYOUT_DIR)/2_scan.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/pins.tcl $(LAYOUT_DIR)/2_scan.sha)
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/3_pins.sha
+	$(call layout_stage,3_pins,pins)
+
+$(LAYOUT_DIR)/4_macros.sha: $(LAYOUT_DIR)/3_pins.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/macros.tcl $(LAYOUT_DIR)/3_pins.sha)
+$(LAYOUT_DIR)/4_macros.odb: $(LAYOUT_DIR)/4_macros.sha
+	$(call layout_stage,4_macros,macros)
+
+$(LAYOUT_DIR)/5_taps.sha: $(LAYOUT_DIR)/4_macros.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/taps.tcl $(LAYOUT_DIR)/4_macros.sha)
+$(LAYOUT_DIR)/5_taps.odb: $(LAYOUT_DIR)/5_taps.sha
+	$(call layout_stage,5_taps,taps)
+
+$(LAYOUT_DIR)/6_pdn.sha: $(LAYOUT_DIR)/5_taps.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.tcl $(LAYOUT_DIR)/5_taps.sha)
+$(LAYOUT_DIR)/6_pdn.odb: $(LAYOUT_DIR)/6_pdn.sha
+	$(call layout_stage,6_pdn,pdn)
+
+floorplan: $(LAYOUT_DIR)/6_pdn.odb
+
+# Placement
+$(LAYOUT_DIR)/7_place.sha: $(LAYOUT_DIR)/6_pdn.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/place.tcl $(LAYOUT_DIR)/6_pdn.sha)
+$(LAYOUT_DIR)/7_place.odb: $(LAYOUT_DIR)/7_place.sha
+	$(call layout_stage,7_place,place)
+
+# Scan chains stitched by location on the placed tile
+$(LAYOUT_DIR)/8_scan_chains.sha: $(LAYOUT_DIR)/7_place.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/scan_stitch.tcl $(LAYOUT_DIR)/7_place.sha)
+$(LAYOUT_DIR)/8_scan_chains.odb: $(LAYOUT_DIR)/8_scan_chains.sha
+	$(call layout_stage,8_scan_chains,scan_stitch)
+
+place: $(LAYOUT_DIR)/8_scan_chains.odb picture
+
+# Picture of the placed tile, with a routing demand map
+PICTURE := $(LAYOUT_DIR)/$(DESIGN)_place.png
+PICTURE_RUDY := $(LAYOUT_DIR)/$(DESIGN)_place_rudy.png
+
+$(PICTURE): $(LAYOUT_DIR)/7_place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/7_place.def PICTURE_PNG=$@ PICTURE_RUDY_PNG=$(PICTURE_RUDY) \
+	PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture.log 2>&1
+
+picture: $(PICTURE)
+
+check_floorplan: $(LAYOUT_DIR)/7_place.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/7_place.def --flow $(FLOW_DIR)
+
+FORCE:

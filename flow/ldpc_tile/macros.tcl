@@ -1,0 +1,161 @@
+# Memory placement along the data flow, west to east
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 3_pins
+
+proc memories {pattern} {
+  set found {}
+  foreach inst [instances_by_index $pattern] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc pick {instances indices} {
+  set picked {}
+  foreach index $indices {
+    lappend picked [lindex $instances $index]
+  }
+  return $picked
+}
+
+# Places macros in a vertical stack from y upward, first macro at the bottom.
+# Every memory has its signal pins on its west edge (R0), so an MY stack
+# faces east and an R0 stack west. A strip along the pin edge, if given, is
+# recorded for its keep-out.
+set pin_strips {}
+proc place_stack {macros x y orientation {strip 0}} {
+  set x0 [lindex [ord::get_core_area] 0]
+  set x [expr {$x0 + [snap [expr {$x - $x0}] 0.054]}]
+  foreach macro $macros {
+    place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+    set box [$macro getBBox]
+    set bottom [microns [$box yMin]]
+    set top [microns [$box yMax]]
+    if {$strip > 0 && $orientation eq "MY"} {
+      set pin_x [microns [$box xMax]]
+      lappend ::pin_strips [list $pin_x $bottom [expr {$pin_x + $strip}] $top]
+    } elseif {$strip > 0} {
+      set pin_x [microns [$box xMin]]
+      lappend ::pin_strips [list [expr {$pin_x - $strip}] $bottom $pin_x $top]
+    }
+    set y $top
+  }
+}
+
+proc macro_width {macro} {
+  return [microns [[$macro getMaster] getWidth]]
+}
+
+proc macro_height {macro} {
+  return [microns [[$macro getMaster] getHeight]]
+}
+
+set posterior [memories {g_post\\?\[(\d+)\\?\]}]
+set state_a [memories {g_state_a\\?\[(\d+)\\?\]}]
+set state_b [memories {g_state_b\\?\[(\d+)\\?\]}]
+set channel_buffer [memories {g_chan\\?\[(\d+)\\?\]}]
+if {[llength $posterior] != 18 || [llength $state_a] != 8 || [llength $state_b] != 8
+    || [llength $channel_buffer] != 12} {
+  error "macros: expected 18 posterior, 8 + 8 check-state and 12 channel memories"
+}
+
+lassign [ord::get_core_area] core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set wide [macro_width [lindex $posterior 0]]
+set tall [macro_height [lindex $posterior 0]]
+set narrow [macro_width [lindex $state_a 0]]
+set short [macro_height [lindex $state_a 0]]
+
+# Channels between mirrored narrow macros, and the keep-out strip along
+# every pin edge that faces logic
+set pair_channel 12.096
+set pin_strip 4.32
+
+# West to east: channel buffer and packer, posterior group of columns 0 to
+# 7, the CNU column with both pipelines' check-state macros, posterior group
+# of columns 8 to 15, unpacker. Both lanes of column c sit in the lane
+# column of column c's group, so the groups' lane columns take what the
+# fixed widths leave.
+set packer_width 20.0
+set unpacker_width 15.0
+set buffer_width [expr {2 * $narrow + $pair_channel}]
+set cnu_width [expr {4 * $narrow + 2 * $pair_channel + 0.108}]
+set lane_width [expr {($core_width - $buffer_width - $packer_width - $cnu_width
+  - $unpacker_width - 4 * $wide) / 2}]
+puts [format "macros: lane columns %.1f um wide" $lane_width]
+
+# Channel buffer: a mirrored pair of stacks on the west edge, three macros
+# at the top and three at the bottom, with the input ports and the packer's
+# input register in the gap at mid-height
+set east_x [expr {$core_left + $narrow + $pair_channel}]
+place_stack [pick $channel_buffer {0 1 2}] $core_left [expr {$core_top - 3 * $short}] MY
+place_stack [pick $channel_buffer {3 4 5}] $east_x [expr {$core_top - 3 * $short}] R0
+place_stack [pick $channel_buffer {6 7 8}] $core_left $core_bottom MY
+place_stack [pick $channel_buffer {9 10 11}] $east_x $core_bottom R0
+
+# Posterior groups: the overflow macro sits in the middle of the west stack
+# of its group, whose sixteen lanes it serves. Stacks are centred in height.
+proc place_group {macros x} {
+  global core_bottom core_height wide tall lane_width pin_strip
+  set west_y [expr {$core_bottom + [snap [expr {($core_height - 5 * $tall) / 2}] 2.16]}]
+  set east_y [expr {$core_bottom + [snap [expr {($core_height - 4 * $tall) / 2}] 2.16]}]
+  place_stack [lrange $macros 0 4] $x $west_y MY $pin_strip
+  place_stack [lrange $macros 5 8] [expr {$x + $wide + $lane_width}] $east_y R0 $pin_strip
+}
+
+set group_x [expr {$core_left + $buffer_width + $packer_width}]
+place_group [pick $posterior {0 1 16 2 3 4 5 6 7}] $group_x
+set cnu_x [expr {$group_x + 2 * $wide + $lane_width}]
+place_group [pick $posterior {8 9 17 10 11 12 13 14 15}] [expr {$cnu_x + $cnu_width}]
+
+# Check-state macros: two rows of two mirrored pairs for each pipeline, A at
+# the north end of the CNU column and B at the south end, around the CNUs
+foreach {macros y} [list $state_a [expr {$core_top - 2 * $short}] $state_b $core_bottom] {
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set x [expr {$cnu_x + ($pair % 2) * ($cnu_width / 2)}]
+    set row_y [expr {$y + ($pair / 2) * $short}]
+    place_stack [list [lindex $macros [expr {2 * $pair}]]] $x $row_y MY
+    place_stack [list [lindex $macros [expr {2 * $pair + 1}]]] \
+      [expr {$x + $narrow + $pair_channel}] $row_y R0
+  }
+}
+
+foreach inst [concat $posterior $state_a $state_b $channel_buffer] {
+  $inst setPlacementStatus FIRM
+}
+
+# Keep-outs. Rows stop 2 um short of every macro (taps). The narrow pin
+# channel between an MY macro and the R0 macro facing it gets no logic, and
+# a strip along every pin edge that faces a lane column is kept for the pin
+# routes and the hold buffers of the macro inputs.
+set memories [concat $posterior $state_a $state_b $channel_buffer]
+foreach west $memories {
+  if {[$west getOrient] ne "MY"} {
+    continue
+  }
+  set west_box [$west getBBox]
+  foreach east $memories {
+    set east_box [$east getBBox]
+    set gap [expr {[microns [$east_box xMin]] - [microns [$west_box xMax]]}]
+    if {[$east getOrient] eq "R0" && $gap > 0 && $gap <= $pair_channel + 0.1
+        && [$east_box yMin] == [$west_box yMin]} {
+      create_blockage -soft -region [list [microns [$west_box xMax]] [microns [$west_box yMin]] \
+        [microns [$east_box xMin]] [microns [$west_box yMax]]]
+    }
+  }
+}
+foreach strip $pin_strips {
+  create_blockage -soft -region $strip
+}
+
+foreach inst [concat $posterior $state_a $state_b $channel_buffer] {
+  set box [$inst getBBox]
+  puts [format "macros: %-50s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+save_stage 4_macros
