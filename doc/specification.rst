@@ -484,6 +484,65 @@ Memory instances are ``g_chan[i].u_ram`` in the packer, ``g_post[i].u_ram``,
 wrapper holds the macro as ``u_macro``. The floorplan scripts find them by
 these names.
 
+Size
+----
+
+The counts per unit follow from the structure, and the first synthesis
+confirmed them (``runs/first_synthesis.rst``):
+
+==================  =========================================================  =========  ===========
+unit                what sets its size                                         flops      cells
+==================  =========================================================  =========  ===========
+lanes (32)          three 256-bit word registers each, with a load select      27,700     64,000
+                    per bit, the feed select and the request logic
+CNUs (2 x P)        16 extrinsics of 9 bits over three steps in flight, the    750 each   2,500 each
+                    two-minimum tree, message and posterior adders
+pipeline control    schedule counters, check-state port, slot bookkeeping      about 700  about 4,000
+edge memory         256-bit write selects of 18 macros, read selects of the    few        25,000
+                    overflow macros, owner selects
+packer and loader   input register, frame rules, group buffers                 about 900  3,900
+arbiter, unpacker,  timeline counters, hazard compare, counters, ring          about      6,000
+ring node           protocol                                                   1,500
+==================  =========================================================  =========  ===========
+
+At P = 4 that is about 135,000 cells, of which about 100,000 do not scale with
+P. The requirements' estimate of about 82,000 assumed far less fixed
+structure. The lane registers are the window that the single-port macros
+without a write mask need, and the flop count matches what the plan's review
+derived for them.
+
+Floorplan and clocking
+----------------------
+
+The die is 1.5 times as wide as it is high, sized at 60% utilisation of the
+first synthesis's cells and macros (427 by 285 um), and is fixed at RTL
+freeze. Data flows west to east:
+
+* The twelve channel macros stand in two mirrored stacks on the west edge,
+  with the input pins and the packer at mid-height between them.
+* Columns 0 to 7 have their eight column macros and overflow macro 16 in two
+  mirrored stacks, pins facing a shared lane column where lane c of both
+  pipelines sits next to macro c. Columns 8 to 15 repeat this further east.
+* Between the two halves a middle column holds the CNUs of both pipelines,
+  with pipeline A's eight check-state macros at its north end and B's at its
+  south end, so the feed and return buses of each half run at most one half
+  width.
+* The unpacker and the output pins are on the east edge. Ring, scan, test,
+  clock and reset pins are on the north edge, ``clk`` at its centre.
+
+Every macro keeps R0 or MY, because its pins are M4 stubs on one vertical
+edge. Signals route on M1 to M7; M8 and M9 carry power only. The grid has
+M1 and M2 rails and straps on M5 to M9, fed from a regular bump array on M9
+(``scripts/bump_sources.py`` gives the points).
+
+The clock tree of ``clk`` starts at the north-centre pin; ``ring_clk`` has its
+own tree. Clock paths are held to 90 ps transition. The macros' clock pins
+are fed about 50 ps ahead of the registers that launch into them, so the
+macros' 50 ps hold is met by the launching flop's own clock-to-output, with
+the B0 margin, and the 6,824 macro inputs need no hold buffers. The paths
+from registers into macros pay those 50 ps and the paths out of macros gain
+them.
+
 Shift table and code checks
 ---------------------------
 

@@ -1,0 +1,16 @@
+Runs
+====
+
+Each decisive run has a record in this folder. Figures are at the slow corner
+(SS, 0.63 V, 100 C) for setup and the fast corner for hold; slack in ps.
+
+==================  ==========  =========  ==========  ========  ========  =====  ==========  ============================
+run                 stage       WNS        TNS (ns)    hold      overflow  DRC    cells       record
+==================  ==========  =========  ==========  ========  ========  =====  ==========  ============================
+synth_01            synthesis   -177 (1)   -249.4      n/a       n/a       n/a    135,366     first_synthesis.rst
+place_01            placement   -118.1     -48.5       n/a       1 (2)     n/a    152,556 (3) place_01.rst
+==================  ==========  =========  ==========  ========  ========  =====  ==========  ============================
+
+(1) Ideal clocks, wires by fan-out, before any repair.
+(2) Overflowing edges of a trial global route.
+(3) Synthesized cells of the netlist placed, before the CNU was trimmed.
