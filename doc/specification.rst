@@ -330,8 +330,10 @@ The meeting-point arbiter checks it in hardware. Every cycle it compares the
 (position, word) that each lane of each pipeline will read in its next phase 0
 with the words that the same column's lane holds for a pending write, in both
 pipelines. The result is registered once and, one cycle later, holds
-both pipelines for one step (no read, no feed, step counters held) and adds one
-to the ring's ``HAZARD_COUNT``. A hold moves the rest of the decode one step
+both pipelines for one step (no feed, step counters held) and adds one to the
+ring's ``HAZARD_COUNT``. A lane decides its access one cycle ahead, so a read
+that the hold cancels still reaches the macro and its data is ignored; a
+write waiting in that lane goes at a later phase 0. A hold moves the rest of the decode one step
 later against the fixed frame timeline, which breaks the fixed budget, so the
 testbench requires the count to stay 0.
 

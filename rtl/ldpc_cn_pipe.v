@@ -13,8 +13,8 @@ module ldpc_cn_pipe #(
     input  wire           scan_en,
     input  wire           start,
     input  wire [1:0]     offset,
-    input  wire           hold,
-    input  wire           stop,
+    input  wire [5:0]     hold,
+    input  wire [5:0]     stop,
     input  wire [5:0]     stop_slot,
     output reg            slot_done,
     output reg  [5:0]     slot_index,
@@ -32,6 +32,8 @@ module ldpc_cn_pipe #(
     output wire [15:0]    post_we,
     output wire [63:0]    post_pos,
     output wire [47:0]    post_word,
+    output wire [15:0]    post_overflow,
+    output wire [95:0]    post_address,
     output wire [4095:0]  post_wdata,
     input  wire [4095:0]  post_rdata,
     input  wire [15:0]    post_grant,
@@ -46,7 +48,6 @@ module ldpc_cn_pipe #(
     localparam integer S = 192 / P;
     localparam integer HALF = P / 2;
     localparam integer SLOT_OFFSET = 2 * PIPE;
-    localparam integer SPAN = 8 / P;
     localparam integer WIDTH = 8 * P;
 
     // A posterior write of a slot's first row waits for step RELEASE of that
@@ -57,6 +58,8 @@ module ldpc_cn_pipe #(
     localparam integer BEFORE_LAST = S - 2;
     localparam [5:0] LAST_STEP = LAST[5:0];
     localparam [5:0] PLAN_STEP = BEFORE_LAST[5:0];
+    localparam integer BEFORE_PLAN = S - 3;
+    localparam [5:0] BEFORE_PLAN_STEP = BEFORE_PLAN[5:0];
     localparam [5:0] RELEASE_STEP = RELEASE[5:0];
     localparam [5:0] FIRST_SLOT = SLOT_OFFSET[5:0];
     localparam [3:0] TERM_WORDS = P[3:0];
@@ -106,8 +109,9 @@ module ldpc_cn_pipe #(
         .gclk        (pipe_clock)
     );
 
-    // sequencer state
+    // sequencer state, with a copy of phase for each lane
     reg        phase;
+    reg [15:0] lane_phase;
     reg        running;
     reg        stopped;
     reg  [3:0] drop_tags;
@@ -128,15 +132,36 @@ module ldpc_cn_pipe #(
     wire [1:0]  current_r = current_row[12:11];
     wire [10:0] current_base = current_row[10:0];
 
-    wire boundary = (step == LAST_STEP);
-    wire plan_last = (step == PLAN_STEP);
+    // step == LAST_STEP and step == PLAN_STEP, kept as registers
+    reg  boundary;
+    reg  plan_last;
+
     wire plan_feed = boundary ? next_valid : ~virtual_row;
-    wire advance = ~phase & ((running & ~hold & ~stop) | start);
+
+    // Copies of hold and stop: 0 for the sequencer, 1 for the state macros,
+    // 2 to 5 for the lane groups of four columns.
+    wire step_hold = hold[0];
+    wire step_stop = stop[0];
+
+    wire advance = ~phase & ((running & ~step_hold & ~step_stop) | start);
 
     wire       last_row = (next_slot == 6'd47) & (next_k == 2'd2);
     wire [5:0] after_slot = (next_k == 2'd2) ? next_slot + 6'd1 : next_slot;
     wire [2:0] after_group = (next_k == 2'd2) ? ((next_group == 3'd5) ? 3'd0 : next_group + 3'd1) : next_group;
     wire [1:0] after_k = (next_k == 2'd2) ? 2'd0 : next_k + 2'd1;
+
+    // row descriptors by group and row index, without the fresh flag
+    wire [17:0] row_table [0:31];
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_row_table
+            localparam [4:0] INDEX = entry;
+            wire [18:0] described = describe(6'd6, INDEX[4:2], INDEX[1:0]);
+
+            assign row_table[entry] = described[17:0];
+        end
+    endgenerate
 
     // first check-state word of the planned step
     wire [10:0] step_words = {5'd0, step} * {7'd0, current_term ? TERM_WORDS : MIDDLE_WORDS};
@@ -158,30 +183,21 @@ module ldpc_cn_pipe #(
         end
     end
 
-    // offset, held for the whole decode
-    reg [1:0] beta;
-
-    always @(posedge pipe_clock) begin
-        if (rst) begin
-            beta <= 2'd1;
-        end else if (start) begin
-            beta <= offset;
-        end
-    end
-
     always @(posedge pipe_clock) begin
         if (rst) begin
             phase <= 1'b0;
+            lane_phase <= 16'd0;
             running <= 1'b0;
             stopped <= 1'b0;
             drop_tags <= 4'd0;
         end else begin
             phase <= start | (busy & ~drained & ~phase);
+            lane_phase <= {16{start | (busy & ~drained & ~phase)}};
             if (start) begin
                 running <= 1'b1;
                 stopped <= 1'b0;
                 drop_tags <= 4'd0;
-            end else if (stop & busy) begin
+            end else if (step_stop & busy) begin
                 running <= 1'b0;
                 stopped <= 1'b1;
                 drop_tags <= virtual_row ? 4'd0 : drop_next;
@@ -194,6 +210,8 @@ module ldpc_cn_pipe #(
     always @(posedge pipe_clock) begin
         if (rst | (~running & ~start)) begin
             step <= PLAN_STEP;
+            boundary <= 1'b0;
+            plan_last <= 1'b1;
             virtual_row <= 1'b1;
             current_slot <= 6'd63;
             current_k <= 2'd0;
@@ -206,6 +224,8 @@ module ldpc_cn_pipe #(
         end else if (advance) begin
             if (boundary) begin
                 step <= 6'd0;
+                boundary <= 1'b0;
+                plan_last <= 1'b0;
                 virtual_row <= ~next_valid;
                 current_slot <= next_slot;
                 current_k <= next_k;
@@ -214,9 +234,11 @@ module ldpc_cn_pipe #(
                 next_slot <= after_slot;
                 next_group <= after_group;
                 next_k <= after_k;
-                next_row <= describe(after_slot, after_group, after_k);
+                next_row <= {after_slot < 6'd6, row_table[{after_group, after_k}]};
             end else begin
                 step <= step + 6'd1;
+                boundary <= plan_last;
+                plan_last <= (step == BEFORE_PLAN_STEP);
             end
         end
     end
@@ -229,22 +251,19 @@ module ldpc_cn_pipe #(
     // control chain F, C1, C3, C5 (loaded at the end of phase 0)
     reg        f_valid;
     reg        f_term;
-    reg        f_fresh;
-    reg        f_odd;
     reg        f_last;
     reg [10:0] f_base;
     reg        c1_valid;
     reg        c1_term;
     reg        c1_last;
     reg [10:0] c1_base;
-    reg [15:0] c1_mask;
     reg        c3_valid;
     reg        c3_term;
     reg        c3_last;
     reg [10:0] c3_base;
-    reg [15:0] c3_mask;
     reg        c5_valid;
     reg        c5_last;
+    reg [15:0] lane_return;  // c5_valid for each lane
 
     wire [15:0] f_mask;
 
@@ -254,24 +273,22 @@ module ldpc_cn_pipe #(
             c1_valid <= 1'b0;
             c3_valid <= 1'b0;
             c5_valid <= 1'b0;
+            lane_return <= 16'd0;
         end else if (~phase) begin
             f_valid <= advance & ~virtual_row;
             f_term <= current_term;
-            f_fresh <= current_fresh;
-            f_odd <= step[0];
             f_last <= boundary & (current_k == 2'd2);
             f_base <= step_base;
             c1_valid <= f_valid;
             c1_term <= f_term;
             c1_last <= f_last;
             c1_base <= f_base;
-            c1_mask <= f_mask;
             c3_valid <= c1_valid;
             c3_term <= c1_term;
             c3_last <= c1_last;
             c3_base <= c1_base;
-            c3_mask <= c1_mask;
             c5_valid <= c3_valid;
+            lane_return <= {16{c3_valid}};
             c5_last <= c3_last;
         end
     end
@@ -282,11 +299,10 @@ module ldpc_cn_pipe #(
     reg [7:0]  state_ce;
     reg [7:0]  state_we;
     reg [7:0]  state_address [0:7];
-    reg [7:0]  capture_used;
 
     wire [10:0] request_base = phase ? step_base : c3_base;
     wire        request_term = phase ? current_term : c3_term;
-    wire        request_valid = phase ? (running & ~stopped & ~stop & ~virtual_row & ~current_fresh) : c3_valid;
+    wire        request_valid = phase ? (running & ~stopped & ~step_stop & ~virtual_row & ~current_fresh) : c3_valid;
 
     genvar macro;
     generate
@@ -309,45 +325,63 @@ module ldpc_cn_pipe #(
         end
     endgenerate
 
-    assign st_ce = state_ce & ~{8{~phase & hold}};
+    assign st_ce = state_ce & ~{8{~phase & hold[1]}};
     assign st_we = state_we;
 
-    always @(posedge pipe_clock) begin
-        capture_used <= ~phase ? st_ce : 8'd0;
-    end
+    // Old check states, one pair of registers per CNU. The sources are chosen
+    // when the reads are issued, so only an AND-OR select follows the macros.
+    // A frame's first sweep reads nothing and loads zero, which is the fresh state.
+    wire [27:0] old_state_a [0:P-1];
+    wire [27:0] old_state_b [0:P-1];
 
-    // old check states, captured with the feed
-    wire [55:0] capture [0:P-1];
-
-    genvar slot;
-    genvar part;
+    genvar unit;
     generate
-        for (slot = 0; slot < P; slot = slot + 1) begin : g_capture
-            wire        slot_clock;
-            wire [SPAN-1:0] chosen;
-            wire [55:0] terms [0:SPAN];
-            reg  [55:0] value;
+        for (unit = 0; unit < P; unit = unit + 1) begin : g_capture
+            localparam integer WORD = unit / 2;
+            localparam integer HIGH = unit % 2;
 
-            assign terms[0] = 56'd0;
+            reg  [7:0]  select_a;
+            reg  [15:0] select_b;
+            wire [27:0] terms_a [0:8];
+            wire [27:0] terms_b [0:16];
+            wire        unit_clock;
+            reg  [27:0] value_a;
+            reg  [27:0] value_b;
 
-            for (part = 0; part < SPAN; part = part + 1) begin : g_part
-                assign chosen[part] = capture_used[slot + P * part];
-                assign terms[part + 1] = terms[part]
-                    | ({56{chosen[part]}} & {st_rdata[64 * (slot + P * part) + 32 +: 28], st_rdata[64 * (slot + P * part) +: 28]});
+            assign terms_a[0] = 28'd0;
+            assign terms_b[0] = 28'd0;
+
+            for (macro = 0; macro < 8; macro = macro + 1) begin : g_source
+                localparam integer SLOT = macro % P;
+                wire term_b = current_term & (SLOT == unit);
+                wire middle_b = ~current_term & (HIGH == 0) & (SLOT == (step[0] ? WORD + HALF : WORD));
+                wire middle_b_high = ~current_term & (HIGH == 1) & (SLOT == (step[0] ? WORD + HALF : WORD));
+
+                always @(posedge pipe_clock) begin
+                    select_a[macro] <= ~phase & st_ce[macro] & (SLOT == unit);
+                    select_b[2 * macro] <= ~phase & st_ce[macro] & middle_b;
+                    select_b[2 * macro + 1] <= ~phase & st_ce[macro] & (term_b | middle_b_high);
+                end
+
+                assign terms_a[macro + 1] = terms_a[macro] | ({28{select_a[macro]}} & st_rdata[64 * macro +: 28]);
+                assign terms_b[2 * macro + 1] = terms_b[2 * macro] | ({28{select_b[2 * macro]}} & st_rdata[64 * macro +: 28]);
+                assign terms_b[2 * macro + 2] = terms_b[2 * macro + 1] | ({28{select_b[2 * macro + 1]}} & st_rdata[64 * macro + 32 +: 28]);
             end
 
             ldpc_clock_gate u_gate (
                 .clk         (pipe_clock),
-                .enable      ((phase & (|chosen)) | rst),
+                .enable      ((phase & f_valid) | rst),
                 .test_enable (scan_en),
-                .gclk        (slot_clock)
+                .gclk        (unit_clock)
             );
 
-            always @(posedge slot_clock) begin
-                value <= terms[SPAN];
+            always @(posedge unit_clock) begin
+                value_a <= terms_a[8];
+                value_b <= terms_b[16];
             end
 
-            assign capture[slot] = value;
+            assign old_state_a[unit] = value_a;
+            assign old_state_b[unit] = value_b;
         end
     endgenerate
 
@@ -358,12 +392,11 @@ module ldpc_cn_pipe #(
     wire [127:0]     cnu_update [0:P-1];
     wire             return_valid = phase & c5_valid;
     wire             flush = stopped & pipe_empty;
-    wire             read_enable = running & ~hold & ~stop & ~stopped;
+    wire             read_arm = phase & running & ~stopped & ~step_stop;
     wire             present = phase & running & ~stopped;
-    wire [3:0]       drop = stopped ? drop_tags : (drop_next & {4{stop & busy & ~virtual_row}});
+    wire [3:0]       drop = stopped ? drop_tags : 4'd0;
 
     genvar lane;
-    genvar unit;
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
             for (unit = 0; unit < P; unit = unit + 1) begin : g_return
@@ -379,7 +412,7 @@ module ldpc_cn_pipe #(
                 .rst             (rst),
                 .scan_en         (scan_en),
                 .restart         (start),
-                .phase           (phase),
+                .phase           (lane_phase[lane]),
                 .advance         (advance),
                 .plan_boundary   (boundary),
                 .plan_last       (plan_last),
@@ -393,9 +426,11 @@ module ldpc_cn_pipe #(
                 .next_check      (next_row[16:13]),
                 .next_row        (next_row[12:11]),
                 .next_tag        (next_slot[1:0]),
-                .read_enable     (read_enable),
+                .read_arm        (read_arm),
+                .read_kill       (hold[2 + lane / 4] | stop[2 + lane / 4]),
+                .write_block     (stop[2 + lane / 4]),
                 .present         (present),
-                .return_valid    (return_valid),
+                .return_valid    (lane_phase[lane] & lane_return[lane]),
                 .return_data     (return_data[lane]),
                 .write_ok        (write_ok),
                 .drop            (drop),
@@ -412,6 +447,8 @@ module ldpc_cn_pipe #(
                 .post_we         (post_we[lane]),
                 .post_pos        (post_pos[4 * lane +: 4]),
                 .post_word       (post_word[3 * lane +: 3]),
+                .post_overflow   (post_overflow[lane]),
+                .post_address    (post_address[6 * lane +: 6]),
                 .post_wdata      (post_wdata[256 * lane +: 256]),
                 .post_rdata      (post_rdata[256 * lane +: 256]),
                 .post_grant      (post_grant[lane]),
@@ -426,18 +463,11 @@ module ldpc_cn_pipe #(
     wire [P-1:0] unit_odd_a;
     wire [P-1:0] unit_odd_b;
     wire [P-1:0] unit_change;
-    wire [P-1:0] unit_clipped;
+    wire [P-1:0] unit_saturated;
 
     generate
         for (unit = 0; unit < P; unit = unit + 1) begin : g_cnu
-            localparam integer WORD = unit / 2;
-            localparam integer LOW_SLOT = WORD;
-            localparam integer HIGH_SLOT = WORD + HALF;
-
             wire [127:0] posterior;
-            wire [55:0]  middle_word = f_odd ? capture[HIGH_SLOT] : capture[LOW_SLOT];
-            wire [27:0]  middle_state = (unit % 2 == 1) ? middle_word[55:28] : middle_word[27:0];
-            wire [27:0]  state_b = f_term ? capture[unit][55:28] : middle_state;
 
             for (lane = 0; lane < 16; lane = lane + 1) begin : g_feed
                 assign posterior[8 * lane +: 8] = feed_data[lane][8 * unit +: 8];
@@ -453,20 +483,19 @@ module ldpc_cn_pipe #(
                 .load_classes   (~phase & c1_valid),
                 .load_groups    (phase & c3_valid),
                 .load_sums      (~phase & c3_valid),
+                .load_offset    (start),
                 .posterior      (posterior),
-                .old_state_a    (capture[unit][27:0]),
-                .old_state_b    (state_b),
-                .fresh          (f_fresh),
-                .mask_input     (f_mask),
-                .mask_output    (c3_mask),
-                .offset         (beta),
+                .old_state_a    (old_state_a[unit]),
+                .old_state_b    (old_state_b[unit]),
+                .mask           (f_mask),
+                .offset         (offset),
                 .update         (cnu_update[unit]),
                 .new_state_a    (new_state_a[unit]),
                 .new_state_b    (new_state_b[unit]),
                 .odd_a          (unit_odd_a[unit]),
                 .odd_b          (unit_odd_b[unit]),
                 .sign_change    (unit_change[unit]),
-                .clipped        (unit_clipped[unit])
+                .saturated      (unit_saturated[unit])
             );
         end
     endgenerate
@@ -483,6 +512,7 @@ module ldpc_cn_pipe #(
 
     reg [55:0] write_word [0:P-1];
 
+    genvar slot;
     generate
         for (slot = 0; slot < P; slot = slot + 1) begin : g_write
             localparam integer PAIR = slot % HALF;
@@ -533,7 +563,7 @@ module ldpc_cn_pipe #(
             sat_step <= 1'b0;
         end else begin
             slot_done <= closing;
-            sat_step <= return_valid & (|unit_clipped);
+            sat_step <= return_valid & (|unit_saturated);
             if (return_valid) begin
                 odd_a_seen <= step_odd_a & ~c5_last;
                 odd_b_seen <= step_odd_b & ~c5_last;

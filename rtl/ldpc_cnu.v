@@ -15,12 +15,11 @@ module ldpc_cnu (
     input  wire         load_classes,
     input  wire         load_groups,
     input  wire         load_sums,
+    input  wire         load_offset,
     input  wire [127:0] posterior,
     input  wire [27:0]  old_state_a,
     input  wire [27:0]  old_state_b,
-    input  wire         fresh,
-    input  wire [15:0]  mask_input,
-    input  wire [15:0]  mask_output,
+    input  wire [15:0]  mask,
     input  wire [1:0]   offset,
     output wire [127:0] update,
     output wire [27:0]  new_state_a,
@@ -28,7 +27,7 @@ module ldpc_cnu (
     output wire         odd_a,
     output wire         odd_b,
     output wire         sign_change,
-    output wire         clipped
+    output wire         saturated
 );
 
     localparam [3:0] MAX = 4'd15;
@@ -92,18 +91,45 @@ module ldpc_cnu (
         end
     endfunction
 
-    // merge of two (min1, min2, idx) triples, first holds the lower columns
+    function automatic [3:0] least;
+        input [3:0] first;
+        input [3:0] second;
+        input [3:0] third;
+        reg         below_1_2;
+        reg         below_1_3;
+        reg         below_2_3;
+        begin
+            below_1_2 = first <= second;
+            below_1_3 = first <= third;
+            below_2_3 = second <= third;
+            least = ({4{below_1_2 & below_1_3}} & first)
+                  | ({4{~below_1_2 & below_2_3}} & second)
+                  | ({4{~below_1_3 & ~below_2_3}} & third);
+        end
+    endfunction
+
+    // Merge of three (min1, min2, idx) triples in column order. The new min2 is
+    // the lesser of the winner's min2 and the least min1 of the other two.
     function automatic [11:0] merge;
         input [11:0] first;
         input [11:0] second;
-        reg first_wins;
+        input [11:0] third;
+        reg         below_1_2;
+        reg         below_1_3;
+        reg         below_2_3;
+        reg   [2:0] wins;
+        reg   [11:0] winner;
+        reg   [3:0] runner;
         begin
-            first_wins = first[3:0] <= second[3:0];
-            if (first_wins) begin
-                merge = {first[11:8], minimum(first[7:4], second[3:0]), first[3:0]};
-            end else begin
-                merge = {second[11:8], minimum(first[3:0], second[7:4]), second[3:0]};
-            end
+            below_1_2 = first[3:0] <= second[3:0];
+            below_1_3 = first[3:0] <= third[3:0];
+            below_2_3 = second[3:0] <= third[3:0];
+            wins = {~below_1_3 & ~below_2_3, ~below_1_2 & below_2_3, below_1_2 & below_1_3};
+            winner = ({12{wins[0]}} & first) | ({12{wins[1]}} & second) | ({12{wins[2]}} & third);
+            runner = ({4{wins[0]}} & (below_2_3 ? second[3:0] : third[3:0]))
+                   | ({4{wins[1]}} & (below_1_3 ? first[3:0] : third[3:0]))
+                   | ({4{wins[2]}} & (below_1_2 ? first[3:0] : second[3:0]));
+            merge = {winner[11:8], minimum(winner[7:4], runner), winner[3:0]};
         end
     endfunction
 
@@ -142,28 +168,31 @@ module ldpc_cnu (
 
     // input stage
     reg [127:0] input_posterior;
+    reg [15:0]  input_mask;
 
     always @(posedge clock_input) begin
         input_posterior <= posterior;
+        input_mask <= mask;
     end
 
-    // old messages and extrinsics
+    // Both candidate extrinsics are formed while the index compare settles, so
+    // the compare only drives the final select.
     wire [143:0] extrinsic_next;
     wire [15:0]  hard;
 
     genvar column;
     generate
         for (column = 0; column < 16; column = column + 1) begin : g_extrinsic
-            wire       in_b = mask_input[column];
+            wire       in_b = input_mask[column];
             wire [3:0] old_index = in_b ? old_state_b[11:8] : old_state_a[11:8];
             wire [3:0] old_min1 = in_b ? old_state_b[3:0] : old_state_a[3:0];
             wire [3:0] old_min2 = in_b ? old_state_b[7:4] : old_state_a[7:4];
             wire       old_sign = in_b ? old_state_b[12 + column] : old_state_a[12 + column];
-            wire [3:0] magnitude = fresh ? 4'd0 : ((old_index == column) ? old_min2 : old_min1);
-            wire       negative = old_sign & ~fresh;
             wire [8:0] value = {input_posterior[8 * column + 7], input_posterior[8 * column +: 8]};
+            wire [8:0] with_min1 = add_small(value, ~old_sign, old_min1);
+            wire [8:0] with_min2 = add_small(value, ~old_sign, old_min2);
 
-            assign extrinsic_next[9 * column +: 9] = add_small(value, ~negative, magnitude);
+            assign extrinsic_next[9 * column +: 9] = (old_index == column) ? with_min2 : with_min1;
             assign hard[column] = input_posterior[8 * column + 7];
         end
     endgenerate
@@ -171,15 +200,18 @@ module ldpc_cnu (
     reg [143:0] extrinsic_first;
     reg [15:0]  hard_first;
     reg [1:0]   odd_first;
+    reg [15:0]  mask_first;
 
     always @(posedge clock_extrinsic) begin
         extrinsic_first <= extrinsic_next;
         hard_first <= hard;
-        odd_first <= {^(hard & mask_input), ^(hard & ~mask_input)};
+        odd_first <= {^(hard & input_mask), ^(hard & ~input_mask)};
+        mask_first <= input_mask;
     end
 
     // magnitudes and column pairs
     wire [63:0] magnitude_all;
+    wire [15:0] outside;
 
     generate
         for (column = 0; column < 16; column = column + 1) begin : g_magnitude
@@ -189,6 +221,7 @@ module ldpc_cnu (
             wire       small_negative = q[8] & (q[7:4] == 4'hF) & (q[3:0] != 4'd0);
 
             assign magnitude_all[4 * column +: 4] = small_positive ? q[3:0] : (small_negative ? negated : MAX);
+            assign outside[column] = ~small_positive & ~small_negative;
         end
     endgenerate
 
@@ -213,10 +246,12 @@ module ldpc_cnu (
 
     reg [62:0] pairs;
     reg [7:0]  singles;
+    reg        saturated_pairs;
 
     always @(posedge clock_pairs) begin
         pairs <= pairs_next;
         singles <= {magnitude_all[59:56], magnitude_all[55:52]};
+        saturated_pairs <= |outside;
     end
 
     // class minima
@@ -239,9 +274,9 @@ module ldpc_cnu (
     wire [11:0] single_13  = {4'd13, MAX, singles[3:0]};
     wire [11:0] single_14  = {4'd14, MAX, singles[7:4]};
 
-    wire [11:0] class_0_next = merge(merge(pair_0_3, pair_6_9), pair_12_15);
-    wire [11:0] class_1_next = merge(merge(pair_1_4, pair_7_10), single_13);
-    wire [11:0] class_2_next = merge(merge(pair_2_5, pair_8_11), single_14);
+    wire [11:0] class_0_next = merge(pair_0_3, pair_6_9, pair_12_15);
+    wire [11:0] class_1_next = merge(pair_1_4, pair_7_10, single_13);
+    wire [11:0] class_2_next = merge(pair_2_5, pair_8_11, single_14);
 
     reg [11:0]  class_0;
     reg [11:0]  class_1;
@@ -249,6 +284,7 @@ module ldpc_cnu (
     reg [143:0] extrinsic_second;
     reg [15:0]  hard_second;
     reg [1:0]   odd_second;
+    reg [15:0]  mask_second;
 
     always @(posedge clock_classes) begin
         class_0 <= class_0_next;
@@ -257,73 +293,115 @@ module ldpc_cnu (
         extrinsic_second <= extrinsic_first;
         hard_second <= hard_first;
         odd_second <= odd_first;
+        mask_second <= mask_first;
+    end
+
+    // offset, held for the whole decode
+    reg [1:0] beta;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            beta <= 2'd1;
+        end else if (load_offset) begin
+            beta <= offset;
+        end
     end
 
     // group minima: group A is one class, group B the other classes
-    wire [2:0] class_in_b = mask_output[2:0];
+    // The offset is taken off the class minima before the group select. It is
+    // monotonic, so the least offset value is the offset of the least value,
+    // and the index still comes from the raw minima.
+    wire [2:0] class_in_b = mask_second[2:0];
     wire [8:0] key_0 = {~class_in_b[0], class_0[3:0], class_0[11:8]};
     wire [8:0] key_1 = {~class_in_b[1], class_1[3:0], class_1[11:8]};
     wire [8:0] key_2 = {~class_in_b[2], class_2[3:0], class_2[11:8]};
     wire       less_0_1 = key_0 < key_1;
     wire       less_0_2 = key_0 < key_2;
     wire       less_1_2 = key_1 < key_2;
-    wire       wins_0 = less_0_1 & less_0_2;
-    wire       wins_1 = ~less_0_1 & less_1_2;
-    wire       wins_2 = ~less_0_2 & ~less_1_2;
+    wire [2:0] wins = {~less_0_2 & ~less_1_2, ~less_0_1 & less_1_2, less_0_1 & less_0_2};
 
-    wire [3:0] candidate_0 = wins_0 ? class_0[7:4] : (class_in_b[0] ? class_0[3:0] : MAX);
-    wire [3:0] candidate_1 = wins_1 ? class_1[7:4] : (class_in_b[1] ? class_1[3:0] : MAX);
-    wire [3:0] candidate_2 = wins_2 ? class_2[7:4] : (class_in_b[2] ? class_2[3:0] : MAX);
+    wire [3:0] first_0 = offset_minimum(class_0[3:0], beta);
+    wire [3:0] first_1 = offset_minimum(class_1[3:0], beta);
+    wire [3:0] first_2 = offset_minimum(class_2[3:0], beta);
+    wire [3:0] second_0 = offset_minimum(class_0[7:4], beta);
+    wire [3:0] second_1 = offset_minimum(class_1[7:4], beta);
+    wire [3:0] second_2 = offset_minimum(class_2[7:4], beta);
 
-    wire [11:0] winner = ({12{wins_0}} & class_0) | ({12{wins_1}} & class_1) | ({12{wins_2}} & class_2);
-    wire [11:0] group_b_next = {winner[11:8], minimum(minimum(candidate_0, candidate_1), candidate_2), winner[3:0]};
-    wire [11:0] group_a_next = ({12{~class_in_b[0]}} & class_0) | ({12{~class_in_b[1]}} & class_1) | ({12{~class_in_b[2]}} & class_2);
+    // second minimum of group B for each class as the winner, chosen by the compare
+    wire [3:0] other_0 = class_in_b[0] ? first_0 : MAX;
+    wire [3:0] other_1 = class_in_b[1] ? first_1 : MAX;
+    wire [3:0] other_2 = class_in_b[2] ? first_2 : MAX;
+    wire [3:0] second_if_0 = least(second_0, other_1, other_2);
+    wire [3:0] second_if_1 = least(other_0, second_1, other_2);
+    wire [3:0] second_if_2 = least(other_0, other_1, second_2);
+    wire [3:0] second_b = ({4{wins[0]}} & second_if_0) | ({4{wins[1]}} & second_if_1) | ({4{wins[2]}} & second_if_2);
 
+    wire [3:0] first_b = ({4{wins[0]}} & first_0) | ({4{wins[1]}} & first_1) | ({4{wins[2]}} & first_2);
+    wire [3:0] index_b = ({4{wins[0]}} & class_0[11:8]) | ({4{wins[1]}} & class_1[11:8]) | ({4{wins[2]}} & class_2[11:8]);
+    wire [3:0] first_a = ({4{~class_in_b[0]}} & first_0) | ({4{~class_in_b[1]}} & first_1) | ({4{~class_in_b[2]}} & first_2);
+    wire [3:0] second_a = ({4{~class_in_b[0]}} & second_0) | ({4{~class_in_b[1]}} & second_1) | ({4{~class_in_b[2]}} & second_2);
+    wire [3:0] index_a = ({4{~class_in_b[0]}} & class_0[11:8]) | ({4{~class_in_b[1]}} & class_1[11:8]) | ({4{~class_in_b[2]}} & class_2[11:8]);
+
+    // per column: holder of the group minimum and sign of the new message
     wire [15:0] sign_second;
+    wire        product_a = ^(sign_second & ~mask_second);
+    wire        product_b = ^(sign_second & mask_second);
+    wire [15:0] holder_next;
+    wire [15:0] negative_next;
+    wire [11:0] class_index [0:2];
+
+    assign class_index[0] = class_0;
+    assign class_index[1] = class_1;
+    assign class_index[2] = class_2;
 
     generate
         for (column = 0; column < 16; column = column + 1) begin : g_sign
+            localparam integer CLASS = column % 3;
+
             assign sign_second[column] = extrinsic_second[9 * column + 8];
+            assign holder_next[column] = (class_index[CLASS][11:8] == column) & (~mask_second[column] | wins[CLASS]);
+            assign negative_next[column] = (mask_second[column] ? product_b : product_a) ^ sign_second[column];
         end
     endgenerate
 
-    reg [11:0] group_a;
-    reg [11:0] group_b;
-    reg [1:0]  beta;
-    reg        product_a;
-    reg        product_b;
+    reg [3:0]  min1_a;
+    reg [3:0]  min2_a;
+    reg [3:0]  index_a_group;
+    reg [3:0]  min1_b;
+    reg [3:0]  min2_b;
+    reg [3:0]  index_b_group;
+    reg [15:0] holder;
+    reg [15:0] new_sign;
+    reg [15:0] mask_third;
+    reg        saturated_groups;
 
     always @(posedge clock_groups) begin
-        group_a <= group_a_next;
-        group_b <= group_b_next;
-        beta <= offset;
-        product_a <= ^(sign_second & ~mask_output);
-        product_b <= ^(sign_second & mask_output);
+        min1_a <= first_a;
+        min2_a <= second_a;
+        index_a_group <= index_a;
+        min1_b <= first_b;
+        min2_b <= second_b;
+        index_b_group <= index_b;
+        holder <= holder_next;
+        new_sign <= negative_next;
+        mask_third <= mask_second;
+        saturated_groups <= saturated_pairs;
     end
 
     // new messages and posterior sums
-    wire [3:0] min1_a = offset_minimum(group_a[3:0], beta);
-    wire [3:0] min2_a = offset_minimum(group_a[7:4], beta);
-    wire [3:0] min1_b = offset_minimum(group_b[3:0], beta);
-    wire [3:0] min2_b = offset_minimum(group_b[7:4], beta);
-
     wire [143:0] sum_next;
-    wire [15:0]  new_sign;
 
     generate
         for (column = 0; column < 16; column = column + 1) begin : g_sum
-            wire       in_b = mask_output[column];
-            wire       is_index = in_b ? (group_b[11:8] == column) : (group_a[11:8] == column);
-            wire [3:0] magnitude = in_b ? (is_index ? min2_b : min1_b) : (is_index ? min2_a : min1_a);
-            wire       negative = (in_b ? product_b : product_a) ^ sign_second[column];
+            wire       in_b = mask_third[column];
+            wire [3:0] magnitude = in_b ? (holder[column] ? min2_b : min1_b) : (holder[column] ? min2_a : min1_a);
 
-            assign sum_next[9 * column +: 9] = add_small(extrinsic_second[9 * column +: 9], negative, magnitude);
-            assign new_sign[column] = negative;
+            assign sum_next[9 * column +: 9] = add_small(extrinsic_second[9 * column +: 9], new_sign[column], magnitude);
         end
     endgenerate
 
-    assign new_state_a = {new_sign & ~mask_output, group_a[11:8], min2_a, min1_a};
-    assign new_state_b = {new_sign & mask_output, group_b[11:8], min2_b, min1_b};
+    assign new_state_a = {new_sign & ~mask_third, index_a_group, min2_a, min1_a};
+    assign new_state_b = {new_sign & mask_third, index_b_group, min2_b, min1_b};
 
     reg [143:0] sum;
     reg [15:0]  hard_third;
@@ -335,25 +413,19 @@ module ldpc_cnu (
         odd_third <= odd_second;
     end
 
-    // clipped posteriors and flags
-    wire [15:0] clip;
+    // Posteriors stay within -60 to 60, so the low byte of the sum is the update.
     wire [15:0] change;
 
     generate
-        for (column = 0; column < 16; column = column + 1) begin : g_clip
-            wire [8:0] value = sum[9 * column +: 9];
-            wire       above = ~value[8] & value[7];
-            wire       below = value[8] & ~(value[7] & (value[6:0] != 7'd0));
-
-            assign update[8 * column +: 8] = above ? 8'd127 : (below ? 8'h81 : value[7:0]);
-            assign clip[column] = above | below;
-            assign change[column] = value[8] ^ hard_third[column];
+        for (column = 0; column < 16; column = column + 1) begin : g_update
+            assign update[8 * column +: 8] = sum[9 * column +: 8];
+            assign change[column] = sum[9 * column + 8] ^ hard_third[column];
         end
     endgenerate
 
     assign odd_a = odd_third[0];
     assign odd_b = odd_third[1];
     assign sign_change = |change;
-    assign clipped = |clip;
+    assign saturated = saturated_groups;
 
 endmodule

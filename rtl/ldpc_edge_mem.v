@@ -12,6 +12,8 @@ module ldpc_edge_mem (
     input  wire [15:0]   pa_post_we,
     input  wire [63:0]   pa_post_pos,
     input  wire [47:0]   pa_post_word,
+    input  wire [15:0]   pa_post_overflow,
+    input  wire [95:0]   pa_post_address,
     input  wire [4095:0] pa_post_wdata,
     output wire [4095:0] pa_post_rdata,
     output wire [15:0]   pa_post_grant,
@@ -26,6 +28,8 @@ module ldpc_edge_mem (
     input  wire [15:0]   pb_post_we,
     input  wire [63:0]   pb_post_pos,
     input  wire [47:0]   pb_post_word,
+    input  wire [15:0]   pb_post_overflow,
+    input  wire [95:0]   pb_post_address,
     input  wire [4095:0] pb_post_wdata,
     output wire [4095:0] pb_post_rdata,
     output wire [15:0]   pb_post_grant,
@@ -51,28 +55,6 @@ module ldpc_edge_mem (
     output reg           port_error
 );
 
-    // Column macro address of word w of position p
-    function automatic [5:0] column_address(input [3:0] pos, input [2:0] word);
-        reg [5:0] base;
-        begin
-            case (pos)
-                4'd0:    base = 6'd0;
-                4'd1:    base = 6'd5;
-                4'd2:    base = 6'd10;
-                4'd3:    base = 6'd15;
-                4'd4:    base = 6'd20;
-                4'd5:    base = 6'd25;
-                4'd6:    base = 6'd30;
-                4'd7:    base = 6'd35;
-                4'd8:    base = 6'd40;
-                4'd9:    base = 6'd46;
-                4'd10:   base = 6'd52;
-                default: base = 6'd58;
-            endcase
-            column_address = base + {3'd0, word};
-        end
-    endfunction
-
     wire [17:0]   macro_ce;
     wire [17:0]   macro_we;
     wire [107:0]  macro_addr;
@@ -89,8 +71,8 @@ module ldpc_edge_mem (
     genvar c;
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_lane
-            assign a_overflow[c] = pa_post_req[c] & (pa_post_word[c*3 +: 3] == 3'd5) & !pa_post_pos[c*4 + 3];
-            assign b_overflow[c] = pb_post_req[c] & (pb_post_word[c*3 +: 3] == 3'd5) & !pb_post_pos[c*4 + 3];
+            assign a_overflow[c] = pa_post_req[c] & pa_post_overflow[c];
+            assign b_overflow[c] = pb_post_req[c] & pb_post_overflow[c];
             assign a_column[c] = pa_post_req[c] & !a_overflow[c];
             assign b_column[c] = pb_post_req[c] & !b_overflow[c];
             assign collision[c] = pa_post_req[c] & pb_post_req[c];
@@ -103,8 +85,8 @@ module ldpc_edge_mem (
 
     generate
         for (c = 0; c < 16; c = c + 1) begin : g_column
-            wire [5:0] a_address = column_address(pa_post_pos[c*4 +: 4], pa_post_word[c*3 +: 3]);
-            wire [5:0] b_address = column_address(pb_post_pos[c*4 +: 4], pb_post_word[c*3 +: 3]);
+            wire [5:0] a_address = pa_post_address[c*6 +: 6];
+            wire [5:0] b_address = pb_post_address[c*6 +: 6];
 
             assign lane_on_column[c] = a_column[c] | b_column[c];
             assign up_grant[c] = up_req[c] & !lane_on_column[c];
@@ -116,8 +98,12 @@ module ldpc_edge_mem (
                                           b_column[c] ? b_address :
                                           up_req[c] ? up_addr[c*6 +: 6] :
                                           ld_addr;
-            assign macro_wdata[c*256 +: 256] = a_column[c] ? pa_post_wdata[c*256 +: 256] :
-                                               b_column[c] ? pb_post_wdata[c*256 +: 256] :
+            // Data follow the write flags alone, because a read ignores them.
+            wire a_write = pa_post_we[c] & !pa_post_overflow[c];
+            wire b_write = pb_post_we[c] & !pb_post_overflow[c];
+
+            assign macro_wdata[c*256 +: 256] = a_write ? pa_post_wdata[c*256 +: 256] :
+                                               b_write ? pb_post_wdata[c*256 +: 256] :
                                                ld_wdata;
         end
     endgenerate
@@ -169,7 +155,8 @@ module ldpc_edge_mem (
                 assign b_overflow_grant[8*h + j] = lane_select[2*j + 1];
             end
 
-            // Lane address and data
+            // Lane address and data. The data follow the write select alone,
+            // because they are not used in a cycle with a read.
             reg [5:0]   lane_address;
             reg [255:0] lane_wdata;
             integer k;
@@ -179,10 +166,14 @@ module ldpc_edge_mem (
                 for (k = 0; k < 8; k = k + 1) begin
                     if (lane_select[2*k]) begin
                         lane_address = lane_address | {k[2:0], pa_post_pos[(8*h + k)*4 +: 3]};
-                        lane_wdata = lane_wdata | pa_post_wdata[(8*h + k)*256 +: 256];
                     end
                     if (lane_select[2*k + 1]) begin
                         lane_address = lane_address | {k[2:0], pb_post_pos[(8*h + k)*4 +: 3]};
+                    end
+                    if (write_first[2*k]) begin
+                        lane_wdata = lane_wdata | pa_post_wdata[(8*h + k)*256 +: 256];
+                    end
+                    if (write_first[2*k + 1]) begin
                         lane_wdata = lane_wdata | pb_post_wdata[(8*h + k)*256 +: 256];
                     end
                 end
@@ -196,7 +187,7 @@ module ldpc_edge_mem (
             assign macro_addr[(16 + h)*6 +: 6] = lane_use ? lane_address :
                                                  up_req[16 + h] ? up_addr[(16 + h)*6 +: 6] :
                                                  ld_addr;
-            assign macro_wdata[(16 + h)*256 +: 256] = lane_use ? lane_wdata : ld_wdata;
+            assign macro_wdata[(16 + h)*256 +: 256] = write_any ? lane_wdata : ld_wdata;
         end
     endgenerate
 

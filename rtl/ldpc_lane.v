@@ -27,7 +27,9 @@ module ldpc_lane #(
     input  wire [3:0]               next_check,
     input  wire [1:0]               next_row,
     input  wire [1:0]               next_tag,
-    input  wire                     read_enable,
+    input  wire                     read_arm,
+    input  wire                     read_kill,
+    input  wire                     write_block,
     input  wire                     present,
     input  wire                     return_valid,
     input  wire [8*CNU_COUNT-1:0]   return_data,
@@ -46,6 +48,8 @@ module ldpc_lane #(
     output wire                     post_we,
     output wire [3:0]               post_pos,
     output wire [2:0]               post_word,
+    output wire                     post_overflow,
+    output wire [5:0]               post_address,
     output wire [255:0]             post_wdata,
     input  wire [255:0]             post_rdata,
     input  wire                     post_grant,
@@ -210,7 +214,14 @@ module ldpc_lane #(
     reg  [1:0] tag_slot [0:2];
     reg  [2:0] read_pointer;
     reg  [2:0] write_pointer;
-    reg        write_ready;
+    reg        read_armed;
+    reg        request_valid;
+    reg        request_write;
+    reg  [3:0] request_position;
+    reg  [2:0] request_word;
+    reg        request_overflow;
+    reg  [5:0] request_address;
+    reg  [2:0] write_select;
 
     wire [255:0]     lane_input = capturing ? post_rdata : {G{return_data}};
     wire [WIDTH-1:0] group_value [0:3*G-1];
@@ -258,31 +269,37 @@ module ldpc_lane #(
         end
     endgenerate
 
-    assign post_wdata = ({256{write_pointer[0]}} & register_word[0])
-                      | ({256{write_pointer[1]}} & register_word[1])
-                      | ({256{write_pointer[2]}} & register_word[2]);
+    assign post_wdata = ({256{write_select[0]}} & register_word[0])
+                      | ({256{write_select[1]}} & register_word[1])
+                      | ({256{write_select[2]}} & register_word[2]);
 
-    wire [3:0] head_position = ({4{write_pointer[0]}} & tag_position[0])
-                             | ({4{write_pointer[1]}} & tag_position[1])
-                             | ({4{write_pointer[2]}} & tag_position[2]);
-    wire [2:0] head_word = ({3{write_pointer[0]}} & tag_word[0])
-                         | ({3{write_pointer[1]}} & tag_word[1])
-                         | ({3{write_pointer[2]}} & tag_word[2]);
     wire [1:0] head_slot = ({2{write_pointer[0]}} & tag_slot[0])
                          | ({2{write_pointer[1]}} & tag_slot[1])
                          | ({2{write_pointer[2]}} & tag_slot[2]);
     wire       head_busy = |(busy & write_pointer);
     wire       head_complete = |((complete | ({3{return_last}} & return_register)) & write_pointer);
-    wire       head_drop = head_busy & (drop[head_slot] | (flush & ~head_complete));
+    // A flush comes with an empty CNU pipeline, so no return can complete the
+    // head in that cycle and the registered flags are enough here.
+    wire       head_held = |(complete & write_pointer);
+    wire       head_drop = head_busy & (drop[head_slot] | (flush & ~head_held));
+    wire [2:0] write_pointer_next = head_drop ? rotate(write_pointer) : write_pointer;
 
-    // memory access
-    wire read_now = ~phase & plan_read & read_enable;
-    wire write_now = write_ready & ~read_now;
+    // Memory access, set up in phase 1 so that the macro pins see registers.
+    // A read that a hold or a stop cancels in phase 0 still reaches the macro
+    // and its data is ignored. A waiting write then goes at a later phase 0.
+    // No write is set up in the cycle of a stop, so the drops of the stop
+    // apply from the next phase 1 and the stop slot stays off this path.
+    wire read_now = read_armed & ~read_kill;
+    wire write_now = request_write;
+    wire read_next = plan_read & read_arm;
+    wire write_next = head_busy & head_complete & write_ok[head_slot] & ~head_drop & ~write_block;
 
-    assign post_req = read_now | write_now;
-    assign post_we = write_now;
-    assign post_pos = read_now ? plan_position : head_position;
-    assign post_word = read_now ? plan_word : head_word;
+    assign post_req = request_valid;
+    assign post_we = request_write;
+    assign post_pos = request_position;
+    assign post_word = request_word;
+    assign post_overflow = request_overflow;
+    assign post_address = request_address;
 
     integer index;
 
@@ -294,10 +311,14 @@ module ldpc_lane #(
             read_pointer <= 3'b001;
             write_pointer <= 3'b001;
             load_select <= 3'b000;
-            write_ready <= 1'b0;
+            read_armed <= 1'b0;
+            request_valid <= 1'b0;
+            request_write <= 1'b0;
         end else if (~phase) begin
             deferred <= 1'b0;
-            write_ready <= 1'b0;
+            read_armed <= 1'b0;
+            request_valid <= 1'b0;
+            request_write <= 1'b0;
             load_select <= read_now ? read_pointer : 3'b000;
             if (read_now) begin
                 read_pointer <= rotate(read_pointer);
@@ -312,9 +333,6 @@ module ldpc_lane #(
                 if (read_now & read_pointer[index]) begin
                     busy[index] <= 1'b1;
                     complete[index] <= 1'b0;
-                    tag_position[index] <= plan_position;
-                    tag_word[index] <= plan_word;
-                    tag_slot[index] <= plan_tag;
                 end else if (write_now & post_grant & write_pointer[index]) begin
                     busy[index] <= 1'b0;
                 end
@@ -322,10 +340,10 @@ module ldpc_lane #(
         end else begin
             deferred <= return_valid & capturing;
             load_select <= 3'b000;
-            write_ready <= head_busy & head_complete & write_ok[head_slot] & ~head_drop;
-            if (head_drop) begin
-                write_pointer <= rotate(write_pointer);
-            end
+            read_armed <= read_next;
+            request_valid <= read_next | write_next;
+            request_write <= write_next & ~read_next;
+            write_pointer <= write_pointer_next;
             for (index = 0; index < 3; index = index + 1) begin
                 if (return_last & return_register[index]) begin
                     complete[index] <= 1'b1;
@@ -334,6 +352,53 @@ module ldpc_lane #(
                     busy[index] <= 1'b0;
                 end
             end
+        end
+    end
+
+    // Request of the next phase 0, with the word's column macro address. A
+    // head that is dropped is never written, so the write takes the current
+    // head and not the pointer after the drop.
+    wire [3:0] head_position = ({4{write_pointer[0]}} & tag_position[0])
+                             | ({4{write_pointer[1]}} & tag_position[1])
+                             | ({4{write_pointer[2]}} & tag_position[2]);
+    wire [2:0] head_word = ({3{write_pointer[0]}} & tag_word[0])
+                         | ({3{write_pointer[1]}} & tag_word[1])
+                         | ({3{write_pointer[2]}} & tag_word[2]);
+    wire [3:0] position_next = read_next ? plan_position : head_position;
+    wire [2:0] word_next = read_next ? plan_word : head_word;
+
+    function automatic [5:0] column_address;
+        input [3:0] position;
+        input [2:0] word;
+        begin
+            if (position[3]) begin
+                column_address = 6'd40 + 6'd6 * {3'd0, position[2:0]} + {3'd0, word};
+            end else begin
+                column_address = 6'd5 * {3'd0, position[2:0]} + {3'd0, word};
+            end
+        end
+    endfunction
+
+    // tags of the piece in each register, free of the reset
+    integer entry;
+
+    always @(posedge clk) begin
+        for (entry = 0; entry < 3; entry = entry + 1) begin
+            if (~phase & read_now & read_pointer[entry]) begin
+                tag_position[entry] <= plan_position;
+                tag_word[entry] <= plan_word;
+                tag_slot[entry] <= plan_tag;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (phase) begin
+            write_select <= write_pointer;
+            request_position <= position_next;
+            request_word <= word_next;
+            request_overflow <= (word_next == 3'd5) & ~position_next[3];
+            request_address <= column_address(position_next, word_next);
         end
     end
 

@@ -31,8 +31,8 @@ module ldpc_meet_arb #(
     output reg          pa_start,
     output reg          pb_start,
     output reg  [1:0]   offset,
-    output reg          hold,
-    output reg          stop,
+    output reg  [11:0]  hold,
+    output reg  [11:0]  stop,
     output reg  [5:0]   stop_slot,
 
     // Pipeline A
@@ -188,12 +188,12 @@ module ldpc_meet_arb #(
 
     always @(posedge clk) begin
         if (rst) begin
-            stop <= 1'b0;
+            stop <= 12'd0;
             stop_slot <= 6'd0;
             finished <= 1'b0;
             finish_slot <= 6'd0;
         end else begin
-            stop <= finish_now | abort_running;
+            stop <= {12{finish_now | abort_running}};
             stop_slot <= finish_now ? a_slot : 6'd0;
             if (pa_start) begin
                 finished <= 1'b0;
@@ -315,15 +315,16 @@ module ldpc_meet_arb #(
         end
     end
 
+    // Hold and stop go out as six equal copies per pipeline, each placed near its users.
     reg hazard;
 
     always @(posedge clk) begin
         if (rst) begin
             hazard <= 1'b0;
-            hold <= 1'b0;
+            hold <= 12'd0;
         end else begin
             hazard <= |column_hazard;
-            hold <= (|column_hazard) | hazard;
+            hold <= {12{(|column_hazard) | hazard}};
         end
     end
 

@@ -88,8 +88,8 @@ module ldpc_tile #(
     wire       pa_start;
     wire       pb_start;
     wire [1:0] offset;
-    wire       hold;
-    wire       stop;
+    wire [11:0] hold;
+    wire [11:0] stop;
     wire [5:0] stop_slot;
 
     // Pipeline A
@@ -109,6 +109,8 @@ module ldpc_tile #(
     wire [15:0]   pa_post_we;
     wire [63:0]   pa_post_pos;
     wire [47:0]   pa_post_word;
+    wire [15:0]   pa_post_overflow;
+    wire [95:0]   pa_post_address;
     wire [4095:0] pa_post_wdata;
     wire [4095:0] pa_post_rdata;
     wire [15:0]   pa_post_grant;
@@ -127,8 +129,8 @@ module ldpc_tile #(
         .scan_en       (scan_en),
         .start         (pa_start),
         .offset        (offset),
-        .hold          (hold),
-        .stop          (stop),
+        .hold          (hold[5:0]),
+        .stop          (stop[5:0]),
         .stop_slot     (stop_slot),
         .slot_done     (pa_slot_done),
         .slot_index    (pa_slot_index),
@@ -146,6 +148,8 @@ module ldpc_tile #(
         .post_we       (pa_post_we),
         .post_pos      (pa_post_pos),
         .post_word     (pa_post_word),
+        .post_overflow (pa_post_overflow),
+        .post_address  (pa_post_address),
         .post_wdata    (pa_post_wdata),
         .post_rdata    (pa_post_rdata),
         .post_grant    (pa_post_grant),
@@ -173,6 +177,8 @@ module ldpc_tile #(
     wire [15:0]   pb_post_we;
     wire [63:0]   pb_post_pos;
     wire [47:0]   pb_post_word;
+    wire [15:0]   pb_post_overflow;
+    wire [95:0]   pb_post_address;
     wire [4095:0] pb_post_wdata;
     wire [4095:0] pb_post_rdata;
     wire [15:0]   pb_post_grant;
@@ -191,8 +197,8 @@ module ldpc_tile #(
         .scan_en       (scan_en),
         .start         (pb_start),
         .offset        (offset),
-        .hold          (hold),
-        .stop          (stop),
+        .hold          (hold[11:6]),
+        .stop          (stop[11:6]),
         .stop_slot     (stop_slot),
         .slot_done     (pb_slot_done),
         .slot_index    (pb_slot_index),
@@ -210,6 +216,8 @@ module ldpc_tile #(
         .post_we       (pb_post_we),
         .post_pos      (pb_post_pos),
         .post_word     (pb_post_word),
+        .post_overflow (pb_post_overflow),
+        .post_address  (pb_post_address),
         .post_wdata    (pb_post_wdata),
         .post_rdata    (pb_post_rdata),
         .post_grant    (pb_post_grant),
@@ -234,6 +242,8 @@ module ldpc_tile #(
         .pa_post_we    (pa_post_we),
         .pa_post_pos   (pa_post_pos),
         .pa_post_word  (pa_post_word),
+        .pa_post_overflow (pa_post_overflow),
+        .pa_post_address (pa_post_address),
         .pa_post_wdata (pa_post_wdata),
         .pa_post_rdata (pa_post_rdata),
         .pa_post_grant (pa_post_grant),
@@ -246,6 +256,8 @@ module ldpc_tile #(
         .pb_post_we    (pb_post_we),
         .pb_post_pos   (pb_post_pos),
         .pb_post_word  (pb_post_word),
+        .pb_post_overflow (pb_post_overflow),
+        .pb_post_address (pb_post_address),
         .pb_post_wdata (pb_post_wdata),
         .pb_post_rdata (pb_post_rdata),
         .pb_post_grant (pb_post_grant),
