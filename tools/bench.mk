@@ -1,0 +1,39 @@
+# Testbench runs outside the sign-off: Verilator (as the sign-off runs it) and
+# the four-state simulator (poppy). Included by the top-level Makefile.
+#
+#   make bench            every run in Verilator
+#   make bench4 SEED=N    every run in poppy, four states
+
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_TOP := ldpc_tile_tb
+BENCH_FILES := tb/ldpc_tile_tb.sv $(RTL_FILES) tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v
+BENCH_DIR := $(BUILD)/bench
+PERIOD_NS := 0.6779
+SEED ?= 1
+
+.PHONY: bench bench4
+
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_FILES) rtl/ldpc_shift_table.vh
+	@mkdir -p $(BENCH_DIR)/obj
+	verilator --binary --timing -Wno-fatal -j 3 --timescale 1ns/1ps -Irtl --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR).build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR).build.log; exit 1; }
+
+bench: $(BENCH_DIR)/obj/$(BENCH_TOP)
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_DIR)/obj/$(BENCH_TOP) +test=$$run +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1); \
+	  echo "$$run: $$last"; \
+	  echo "$$last" | grep -q '^BENCH PASS' || status=1; \
+	done; exit $$status
+
+$(BENCH_DIR)/files4.f: $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@{ echo "--timescale 1ns/1ps"; echo "+incdir+rtl"; for f in $(BENCH_FILES); do echo $$f; done; } > $@
+
+bench4: $(BENCH_DIR)/files4.f
+	@status=0; for run in $(BENCH_RUNS); do \
+	  poppy sim -f $(BENCH_DIR)/files4.f --top $(BENCH_TOP) --seed $(SEED) --threads 2 \
+	    +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.4state.log 2>&1 || status=1; \
+	  echo "$$run: $$(tail -1 $(BENCH_DIR)/$$run.4state.log)"; \
+	done; exit $$status
