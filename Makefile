@@ -15,6 +15,7 @@ FLOW_DIR := flow/$(DESIGN)
 THREADS := 8
 
 include tools/tools.mk
+include tools/bench.mk
 
 export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 
