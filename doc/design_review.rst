@@ -133,7 +133,7 @@ Second review
      - A loader reading eight consecutive beats a cycle in order fell to one
        beat a cycle while the next frame arrived, too slow for pipeline A.
      - high
-     - See the packer's loader in the specification's Frame timeline: it
-       never reads the channel macro that the input writes in that cycle and
-       keeps the rate; a missed deadline is an error.
+     - The loader reads the eight macros of a group in one cycle except the
+       one being written, whose beat follows a cycle later, so a group never
+       takes more than two cycles; a missed deadline is a schedule error.
      - Bench run ``workload`` at exactly the frame spacing, bit-exact.

@@ -371,6 +371,17 @@ B0 is set by the last beat (3,071) plus the loader's delay. At P = 4 frame
 n + 1's pipeline A starts 840 cycles after frame n's first output beat, and
 position t is needed 288 (t - 1) cycles after that for t >= 2.
 
+The loader works in groups of eight beats, which make three posterior words.
+It reads the eight channel macros of a group in one cycle, except the one that
+the input writes in that cycle, whose beat it reads in the next cycle. A group
+therefore never takes more than two cycles, whatever the input does, and two
+group buffers let the reads overlap the word writes at one word per cycle.
+Positions 10 and 11 are loaded as their beats arrive; the others follow in
+order as the unpacker releases them. A position not loaded two cycles before
+its first lane read is a schedule error, counted in ``HAZARD_COUNT``. In the
+testbench's workload position 11 is loaded at cycle 3,082 against its first
+read at 3,135, and position 0 at cycle 1,868 against its first read at 2,558.
+
 The output starts at F, 121 cycles after pipeline B's last step,
 which leaves the drain, the last writes and the unpacker's read-ahead. The
 unpacker reads each position after the last write of it.
