@@ -13,6 +13,7 @@ SDC_FILE := flow/constraints/$(DESIGN)_func.sdc
 RTL_DIR := rtl
 FLOW_DIR := flow/$(DESIGN)
 THREADS := 8
+PYTHON_EXE ?= /opt/eda/bin/python
 
 include tools/tools.mk
 include tools/bench.mk
@@ -22,7 +23,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture check_floorplan FORCE
+.PHONY: all synth floorplan place picture check_floorplan cts route gds scan_check check_cts FORCE
 
 all: place
 
@@ -112,5 +113,36 @@ picture: $(PICTURE)
 
 check_floorplan: $(LAYOUT_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/7_place.def --flow $(FLOW_DIR)
+
+# Clock trees, the memories' clocks ahead of the registers
+$(LAYOUT_DIR)/4_cts.sha: $(LAYOUT_DIR)/8_scan_chains.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/cts.tcl $(LAYOUT_DIR)/8_scan_chains.sha)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
+	$(call layout_stage,4_cts,cts)
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+# Global and detailed routing, fill; stops on global-route overflow
+$(LAYOUT_DIR)/ldpc_tile_final.sha: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/route.tcl $(LAYOUT_DIR)/4_cts.sha)
+$(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
+	$(call layout_stage,ldpc_tile_final,route)
+
+route: $(LAYOUT_DIR)/ldpc_tile_final.odb
+
+$(LAYOUT_DIR)/ldpc_tile_final.gds: $(LAYOUT_DIR)/ldpc_tile_final.odb $(FLOW_DIR)/gds_merge.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py $(LAYOUT_DIR)/ldpc_tile_final.def $@
+
+gds: $(LAYOUT_DIR)/ldpc_tile_final.gds
+
+# Own checks: scan shift through every chain, SLVT share, hold-buffer area
+SCAN_STAGE ?= 8_scan_chains
+scan_check: $(LAYOUT_DIR)/$(SCAN_STAGE).odb
+	scripts/scan_shift_check --netlist $(LAYOUT_DIR)/$(SCAN_STAGE).v --map $(LAYOUT_DIR)/scan_chains.txt \
+	  --work $(BUILD)/scan_shift/$(SCAN_STAGE) --threads $(THREADS)
+
+check_cts: $(LAYOUT_DIR)/4_cts.odb
+	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/4_cts.def
+	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/4_cts.def
 
 FORCE:
