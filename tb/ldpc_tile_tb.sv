@@ -1005,7 +1005,7 @@ module ldpc_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Scenario helpers
+  // Scenario building blocks
 
   // Returns at a falling edge, where edge_count is settled
   task automatic wait_until(input longint edge_target);

@@ -20,7 +20,7 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib
 # Layout stages run their scripts in the router's OpenROAD-compatible shell
 PNR_RUN ?= laypnr -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: synth_cnu8 eqcheck
+.PHONY: synth_cnu8 eqcheck equivalence
 
 # Synthesis
 # $(call synthesize,OUT_DIR,CNU_COUNT)
@@ -77,6 +77,8 @@ EQ_SCAN ?= 0
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_WALL_S ?= 3600
 EQ_DIR = $(realpath $(BUILD))/eqcheck/$(EQ_NAME)
+
+equivalence: eqcheck
 
 eqcheck: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
