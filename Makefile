@@ -13,7 +13,9 @@ SDC_FILE := flow/constraints/$(DESIGN)_func.sdc
 RTL_DIR := rtl
 FLOW_DIR := flow/$(DESIGN)
 THREADS := 8
-PYTHON_EXE ?= /opt/eda/bin/python
+PYTHON_EXE ?= /opt/eda/bin/python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 include tools/tools.mk
 include tools/bench.mk
