@@ -1,0 +1,64 @@
+Integration notes
+=================
+
+The chip places 112 tiles behind one frame distributor and in front of one
+collector, with every tile's ring node on one daisy chain. This note gives
+what chip integration needs beyond the port list in ``doc/interface.rst``.
+
+Placement and pins
+------------------
+
+The tile is a rectangle of 427.2 by 285.1 um (1.5 : 1), fixed at RTL freeze.
+The input stream pins are at mid-height on the west edge on M4, so the
+distributor abuts from the west. The output stream leaves on the east edge.
+``clk`` is at the centre of the north edge, with ``rst_n``, the ring, scan
+and test pins beside it; ``scan_in[k]`` and ``scan_out[k]`` sit side by side
+above chain k's slice of the tile. Signals use M1 to M7 inside the tile; M8
+and M9 carry only the power straps, and the tile's supply pins are its M9
+straps.
+
+Timing budgets
+--------------
+
+The port budgets count from the mean clock arrival at the tile's registers:
+the distributor may use up to 270 ps of the 677.9 ps period before the tile's
+input registers, and the collector gets the output 305 ps before its
+capturing edge. The ring pins have 2.5 ns of the 5 ns ring period on each
+side. Scan ports take the budgets of the functional ports of their chain's
+clock. All ports are specified driven by ``BUFx2_ASAP7_75t_R`` and loaded
+with 4 fF.
+
+Clocks and resets
+-----------------
+
+``clk`` and ``ring_clk`` are asynchronous. The tile synchronizes both resets
+itself; each must be held low for at least four cycles of its own running
+clock. In scan shift both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high; chain 15 shifts on ``ring_clk`` and chains 0 to 14 on
+``clk``. The scan outputs are inverted copies of some chain positions
+(the scan flop has only an inverting output); ``build/layout/scan_chains.txt``
+gives each flop's place and polarity for pattern generation.
+
+Ring chain
+----------
+
+A packet's ``hops`` field counts the tiles to pass before the target, so the
+first tile after the chain's master is hop 0. Each tile delays the chain by
+exactly 30 ring cycles, so a packet returns to the master after
+30 x (number of tiles) cycles, 3,360 for 112 tiles.
+
+Power
+-----
+
+The tile draws its power through M9 from a regular bump array at 43.2 um per
+rail, VDD and VSS staggered (``scripts/bump_sources.py`` gives the points).
+Each SRAM macro is taken as 1.8 mW for IR analysis. The requirements allow 3%
+of static drop per rail in all, shared between the chip and the tile; the
+tile's own share is not settled yet, because the tile has not been routed.
+
+Views
+-----
+
+``make`` builds the netlist and the layout stages under ``build/``. The
+hand-off views (GDS, LEF, Liberty, SPEF and the final netlist and SDC) come
+from the routed database, which does not exist yet.
