@@ -317,6 +317,15 @@ The loader and the unpacker use a posterior macro in any cycle in which its
 owning lane (or, on an overflow macro, every lane) makes no access. The
 unpacker goes before the loader. Their accesses never delay a lane.
 
+Every posterior macro has an input register stage in the edge memory. Each
+user offers, one cycle ahead, the request it will make (a lane offers the
+word as it will be after the edge, including a return that lands then), the
+edge memory picks the owner and loads the macro's enable, address and data
+into the stage, and the grant comes back registered in the access cycle. The
+macro therefore sees only flops on its pins, and the accesses fall in the
+cycles given above. The unpacker captures the sign bits of each macro
+straight from its outputs and selects among them a cycle later.
+
 Hazards
 ~~~~~~~
 
@@ -326,15 +335,17 @@ this holds by the row order. In a termination slot, consecutive combined rows
 share blocks of position 0 (slot T01) or 11 (slot T1312), and the hazard rule
 on the shifts keeps every such read at least one cycle after the write.
 
-The meeting-point arbiter checks it in hardware. Every cycle it compares the
-(position, word) that each lane of each pipeline will read in its next phase 0
-with the words that the same column's lane holds for a pending write, in both
-pipelines. The result is registered once and, one cycle later, holds
+The meeting-point arbiter checks it in hardware. Every cycle the (position,
+word) that each lane of each pipeline will read in its next phase 0 is
+compared with the words that the same column's lanes of both pipelines hold
+for a pending write. The compare is made per column beside the lanes, the
+arbiter ORs the 32 results within the same cycle, and the result is
+registered once and, one cycle later, holds
 both pipelines for one step (no feed, step counters held) and adds one to the
 ring's ``HAZARD_COUNT``. A lane decides its access one cycle ahead, so a read
 that the hold cancels still reaches the macro and its data is ignored; a
-write waiting in that lane goes at a later phase 0. A hold moves the rest of the decode one step
-later against the fixed frame timeline, which breaks the fixed budget, so the
+write waiting in that lane goes at a later phase 0. A hold moves the rest of
+the decode one step later against the fixed frame timeline, which breaks the fixed budget, so the
 testbench requires the count to stay 0.
 
 Schedule replay
@@ -379,15 +390,16 @@ group buffers let the reads overlap the word writes at one word per cycle.
 Positions 10 and 11 are loaded as their beats arrive; the others follow in
 order as the unpacker releases them. A position not loaded two cycles before
 its first lane read is a schedule error, counted in ``HAZARD_COUNT``. In the
-testbench's workload position 11 is loaded at cycle 3,082 against its first
-read at 3,135, and position 0 at cycle 1,868 against its first read at 2,558.
+testbench's workload on the RTL of commit ``5b058b4`` position 11 was loaded
+at cycle 3,082 against its first read at 3,135, and position 0 at cycle 1,868
+against its first read at 2,558.
 
 The output starts at F, 121 cycles after pipeline B's last step,
 which leaves the drain, the last writes and the unpacker's read-ahead. The
 unpacker reads each position after the last write of it.
 
 The hand-over windows follow from the timeline. "Slack" is the time between
-the unpacker's read of a position (which ends 39 (t + 1) cycles after F for
+the unpacker's read of a position (which ends 39 (t + 1) - 1 cycles after F for
 t <= 9) and the next frame's pipeline A reaching it, which the loader must fit
 in. Positions 10 and 11 of the next frame are loaded behind its input.
 
@@ -396,10 +408,10 @@ window (cycles)                                        P = 4     P = 6     P = 8
 =====================================================  ========  ========  ========
 pipeline B's last step to F                            121       121       121
 F to the next frame's pipeline A start                 840       520       360
-slack for position 0                                   801       481       321
-slack for position 1                                   762       442       282
+slack for position 0                                   802       482       322
+slack for position 1                                   763       443       283
 slack for position t >= 2 grows per position by          249       153       105
-unpacker done with position 10 (after in_sof)          17,500    12,892    10,588
+unpacker done with position 10 (after in_sof)          17,499    12,891    10,587
 next frame's first beat of position 10                 17,920    12,800    10,240
 next frame's pipeline B start                          18,497    13,377    10,817
 =====================================================  ========  ========  ========

@@ -1,8 +1,11 @@
 // Posterior and check-state memories with the posterior port selection.
-// A column macro serves lane c of pipeline A or B first, then the unpacker, then the loader.
-// An overflow macro holds word 5 of positions 0 to 7 for eight columns and serves one lane read,
-// else the lowest waiting lane write, else the unpacker, else the loader. Read data reach the
-// lanes through one select per column, so macro outputs are registered only by their users.
+// Every requester offers the request of the next cycle, and the selection is made a cycle ahead
+// into one input register stage per posterior macro, so the macro pins see only registers and
+// the grants reach the requesters from registers in the cycle of the access. A column macro
+// serves lane c of pipeline A or B first, then the unpacker, then the loader. An overflow macro
+// holds word 5 of positions 0 to 7 for eight columns and serves one lane read, else the lowest
+// waiting lane write, else the unpacker, else the loader. Read data reach the lanes through one
+// select per column, so macro outputs are registered only by their users.
 module ldpc_edge_mem (
     input  wire          clk,
     input  wire          rst,
@@ -60,6 +63,10 @@ module ldpc_edge_mem (
     wire [107:0]  macro_addr;
     wire [4607:0] macro_wdata;
     wire [4607:0] macro_rdata;
+    wire [15:0]   a_grant_next;
+    wire [15:0]   b_grant_next;
+    wire [17:0]   up_grant_next;
+    wire          ld_grant_next;
 
     // Lane requests by target
     wire [15:0] a_overflow;
@@ -89,7 +96,7 @@ module ldpc_edge_mem (
             wire [5:0] b_address = pb_post_address[c*6 +: 6];
 
             assign lane_on_column[c] = a_column[c] | b_column[c];
-            assign up_grant[c] = up_req[c] & !lane_on_column[c];
+            assign up_grant_next[c] = up_req[c] & !lane_on_column[c];
             assign loader_on_column[c] = ld_req & ld_macro[c] & !lane_on_column[c] & !up_req[c];
 
             assign macro_ce[c] = lane_on_column[c] | up_req[c] | loader_on_column[c];
@@ -98,12 +105,9 @@ module ldpc_edge_mem (
                                           b_column[c] ? b_address :
                                           up_req[c] ? up_addr[c*6 +: 6] :
                                           ld_addr;
-            // Data follow the write flags alone, because a read ignores them.
-            wire a_write = pa_post_we[c] & !pa_post_overflow[c];
-            wire b_write = pb_post_we[c] & !pb_post_overflow[c];
-
-            assign macro_wdata[c*256 +: 256] = a_write ? pa_post_wdata[c*256 +: 256] :
-                                               b_write ? pb_post_wdata[c*256 +: 256] :
+            // A lane offers data only in its own phase 1, so the two lanes merge
+            // with an OR. A read ignores the data.
+            assign macro_wdata[c*256 +: 256] = lane_on_column[c] ? (pa_post_wdata[c*256 +: 256] | pb_post_wdata[c*256 +: 256]) :
                                                ld_wdata;
         end
     endgenerate
@@ -155,14 +159,11 @@ module ldpc_edge_mem (
                 assign b_overflow_grant[8*h + j] = lane_select[2*j + 1];
             end
 
-            // Lane address and data. The data follow the write select alone,
-            // because they are not used in a cycle with a read.
+            // Lane address
             reg [5:0]   lane_address;
-            reg [255:0] lane_wdata;
             integer k;
             always @(*) begin
                 lane_address = 6'd0;
-                lane_wdata = 256'd0;
                 for (k = 0; k < 8; k = k + 1) begin
                     if (lane_select[2*k]) begin
                         lane_address = lane_address | {k[2:0], pa_post_pos[(8*h + k)*4 +: 3]};
@@ -170,16 +171,38 @@ module ldpc_edge_mem (
                     if (lane_select[2*k + 1]) begin
                         lane_address = lane_address | {k[2:0], pb_post_pos[(8*h + k)*4 +: 3]};
                     end
-                    if (write_first[2*k]) begin
-                        lane_wdata = lane_wdata | pa_post_wdata[(8*h + k)*256 +: 256];
-                    end
-                    if (write_first[2*k + 1]) begin
-                        lane_wdata = lane_wdata | pb_post_wdata[(8*h + k)*256 +: 256];
-                    end
                 end
             end
 
-            assign up_grant[16 + h] = up_req[16 + h] & !lane_use;
+            // Lane data of the lowest column writing, by a tree of two-way
+            // selects. The select of the last level is ready first, so the
+            // data wait only for one select after the write requests. The data
+            // are not used in a cycle with a read.
+            wire [7:0]   column_write;
+            wire [255:0] column_data [0:7];
+            wire [255:0] pair_data [0:3];
+            wire [3:0]   pair_write;
+            wire [255:0] quad_data [0:1];
+            wire [1:0]   quad_write;
+
+            for (j = 0; j < 8; j = j + 1) begin : g_column_data
+                assign column_write[j] = write_request[2*j] | write_request[2*j + 1];
+                assign column_data[j] = pa_post_wdata[(8*h + j)*256 +: 256] | pb_post_wdata[(8*h + j)*256 +: 256];
+            end
+
+            for (j = 0; j < 4; j = j + 1) begin : g_pair
+                assign pair_data[j] = column_write[2*j] ? column_data[2*j] : column_data[2*j + 1];
+                assign pair_write[j] = column_write[2*j] | column_write[2*j + 1];
+            end
+
+            for (j = 0; j < 2; j = j + 1) begin : g_quad
+                assign quad_data[j] = pair_write[2*j] ? pair_data[2*j] : pair_data[2*j + 1];
+                assign quad_write[j] = pair_write[2*j] | pair_write[2*j + 1];
+            end
+
+            wire [255:0] lane_wdata = quad_write[0] ? quad_data[0] : quad_data[1];
+
+            assign up_grant_next[16 + h] = up_req[16 + h] & !lane_use;
             assign loader_on_overflow[h] = ld_req & ld_macro[16 + h] & !lane_use & !up_req[16 + h];
 
             assign macro_ce[16 + h] = lane_use | up_req[16 + h] | loader_on_overflow[h];
@@ -191,13 +214,51 @@ module ldpc_edge_mem (
         end
     endgenerate
 
-    assign pa_post_grant = a_column | (a_overflow & a_overflow_grant);
-    assign pb_post_grant = (b_column & ~collision) | (b_overflow & b_overflow_grant);
-    assign ld_grant = (|loader_on_column) | (|loader_on_overflow);
+    assign a_grant_next = a_column | (a_overflow & a_overflow_grant);
+    assign b_grant_next = (b_column & ~collision) | (b_overflow & b_overflow_grant);
+    assign ld_grant_next = (|loader_on_column) | (|loader_on_overflow);
+
+    // Macro input stage and grants of the access cycle
+    reg [17:0]   macro_ce_q;
+    reg [17:0]   macro_we_q;
+    reg [107:0]  macro_addr_q;
+    reg [4607:0] macro_wdata_q;
+    reg [15:0]   a_grant_q;
+    reg [15:0]   b_grant_q;
+    reg [17:0]   up_grant_q;
+    reg          ld_grant_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            macro_ce_q <= 18'd0;
+            macro_we_q <= 18'd0;
+            a_grant_q <= 16'd0;
+            b_grant_q <= 16'd0;
+            up_grant_q <= 18'd0;
+            ld_grant_q <= 1'b0;
+        end else begin
+            macro_ce_q <= macro_ce;
+            macro_we_q <= macro_we;
+            a_grant_q <= a_grant_next;
+            b_grant_q <= b_grant_next;
+            up_grant_q <= up_grant_next;
+            ld_grant_q <= ld_grant_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        macro_addr_q <= macro_addr;
+        macro_wdata_q <= macro_wdata;
+    end
+
+    assign pa_post_grant = a_grant_q;
+    assign pb_post_grant = b_grant_q;
+    assign up_grant = up_grant_q;
+    assign ld_grant = ld_grant_q;
 
     // Refused reads and column collisions
-    wire [15:0] a_read_refused = pa_post_req & ~pa_post_we & ~pa_post_grant;
-    wire [15:0] b_read_refused = pb_post_req & ~pb_post_we & ~pb_post_grant;
+    wire [15:0] a_read_refused = pa_post_req & ~pa_post_we & ~a_grant_next;
+    wire [15:0] b_read_refused = pb_post_req & ~pb_post_we & ~b_grant_next;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -208,13 +269,16 @@ module ldpc_edge_mem (
     end
 
     // Read data select per column
+    reg [15:0] overflow_read_issue;
     reg [15:0] overflow_read_last;
 
     always @(posedge clk) begin
         if (rst) begin
+            overflow_read_issue <= 16'd0;
             overflow_read_last <= 16'd0;
         end else begin
-            overflow_read_last <= ((a_overflow & a_overflow_grant & ~pa_post_we) | (b_overflow & b_overflow_grant & ~pb_post_we));
+            overflow_read_issue <= ((a_overflow & a_overflow_grant & ~pa_post_we) | (b_overflow & b_overflow_grant & ~pb_post_we));
+            overflow_read_last <= overflow_read_issue;
         end
     end
 
@@ -243,10 +307,10 @@ module ldpc_edge_mem (
         for (m = 0; m < 18; m = m + 1) begin : g_post
             ldpc_sram_64x256 u_ram (
                 .clk   (clk),
-                .ce    (macro_ce[m]),
-                .we    (macro_we[m]),
-                .addr  (macro_addr[m*6 +: 6]),
-                .wdata (macro_wdata[m*256 +: 256]),
+                .ce    (macro_ce_q[m]),
+                .we    (macro_we_q[m]),
+                .addr  (macro_addr_q[m*6 +: 6]),
+                .wdata (macro_wdata_q[m*256 +: 256]),
                 .rdata (macro_rdata[m*256 +: 256])
             );
         end

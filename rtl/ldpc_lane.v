@@ -32,6 +32,7 @@ module ldpc_lane #(
     input  wire                     write_block,
     input  wire                     present,
     input  wire                     return_valid,
+    input  wire                     return_due,
     input  wire [8*CNU_COUNT-1:0]   return_data,
     input  wire [3:0]               write_ok,
     input  wire [3:0]               drop,
@@ -41,9 +42,10 @@ module ldpc_lane #(
     output wire                     next_rd_valid,
     output wire [3:0]               next_rd_pos,
     output wire [2:0]               next_rd_word,
-    output wire [2:0]               pend_valid,
-    output wire [11:0]              pend_pos,
-    output wire [8:0]               pend_word,
+    input  wire                     other_rd_valid,
+    input  wire [3:0]               other_rd_pos,
+    input  wire [2:0]               other_rd_word,
+    output wire                     read_hazard,
     output wire                     post_req,
     output wire                     post_we,
     output wire [3:0]               post_pos,
@@ -194,6 +196,11 @@ module ldpc_lane #(
 
     assign feed_in_b = feed_b;
 
+    // The CNUs take a group only after an advance, so the fed group is
+    // selected by the plan alone.
+    wire [2:0]            feed_register_load = plan_register;
+    wire [GROUP_BITS-1:0] feed_group_load = plan_group;
+
     wire [2:0]            return_register = history_register[2];
     wire [GROUP_BITS-1:0] return_group = history_group[2];
     reg  [2:0]            load_select;
@@ -215,13 +222,7 @@ module ldpc_lane #(
     reg  [2:0] read_pointer;
     reg  [2:0] write_pointer;
     reg        read_armed;
-    reg        request_valid;
     reg        request_write;
-    reg  [3:0] request_position;
-    reg  [2:0] request_word;
-    reg        request_overflow;
-    reg  [5:0] request_address;
-    reg  [2:0] write_select;
 
     wire [255:0]     lane_input = capturing ? post_rdata : {G{return_data}};
     wire [WIDTH-1:0] group_value [0:3*G-1];
@@ -251,12 +252,29 @@ module ldpc_lane #(
 
                 assign group_value[G * slot + group] = value;
                 assign feed_terms[G * slot + group + 1] = feed_terms[G * slot + group]
-                    | ({WIDTH{feed_register[slot] & (feed_group == group)}} & value);
+                    | ({WIDTH{feed_register_load[slot] & (feed_group_load == group)}} & value);
             end
         end
     endgenerate
 
-    assign feed_data = feed_terms[3 * G];
+    // The fed group is registered at the end of phase 0, so the wire to the
+    // CNUs starts at a flop. A return that lands at that edge goes to an older
+    // group, never to the one fed in this step.
+    wire             feed_clock;
+    reg  [WIDTH-1:0] feed_value;
+
+    ldpc_clock_gate u_feed_gate (
+        .clk         (clk),
+        .enable      (~phase),
+        .test_enable (scan_en),
+        .gclk        (feed_clock)
+    );
+
+    always @(posedge feed_clock) begin
+        feed_value <= feed_terms[3 * G];
+    end
+
+    assign feed_data = feed_value;
 
     // write candidate
     wire [255:0] register_word [0:2];
@@ -269,22 +287,42 @@ module ldpc_lane #(
         end
     endgenerate
 
-    assign post_wdata = ({256{write_select[0]}} & register_word[0])
-                      | ({256{write_select[1]}} & register_word[1])
-                      | ({256{write_select[2]}} & register_word[2]);
+    // The memory registers its inputs, so the lane offers the word as it will
+    // be after this edge, with a return that lands in the head now. The head
+    // select is replicated per group to keep its fanout low. The word is zero
+    // in phase 0, so the memory can merge the lanes of A and B with an OR.
+    (* keep *) reg [2:0] head_select [0:G-1];
+    wire [2:0] write_pointer_load;
+    wire       return_to_head = phase & return_now & (|(return_register & write_pointer));
+
+    generate
+        for (group = 0; group < G; group = group + 1) begin : g_head
+            wire [2:0]       head_enable = head_select[group] & {3{phase}};
+            wire [WIDTH-1:0] head_value = ({WIDTH{head_enable[0]}} & group_value[group])
+                                        | ({WIDTH{head_enable[1]}} & group_value[G + group])
+                                        | ({WIDTH{head_enable[2]}} & group_value[2 * G + group]);
+
+            always @(posedge clk) begin
+                head_select[group] <= write_pointer_load;
+            end
+
+            assign post_wdata[WIDTH * group +: WIDTH] = (return_to_head & (return_group == group)) ? return_data : head_value;
+        end
+    endgenerate
 
     wire [1:0] head_slot = ({2{write_pointer[0]}} & tag_slot[0])
                          | ({2{write_pointer[1]}} & tag_slot[1])
                          | ({2{write_pointer[2]}} & tag_slot[2]);
     wire       head_busy = |(busy & write_pointer);
-    wire       head_complete = |((complete | ({3{return_last}} & return_register)) & write_pointer);
     // A flush comes with an empty CNU pipeline, so no return can complete the
     // head in that cycle and the registered flags are enough here.
     wire       head_held = |(complete & write_pointer);
+    reg        head_return_last;
     wire       head_drop = head_busy & (drop[head_slot] | (flush & ~head_held));
     wire [2:0] write_pointer_next = head_drop ? rotate(write_pointer) : write_pointer;
 
-    // Memory access, set up in phase 1 so that the macro pins see registers.
+    // Memory access, set up in phase 1 and registered at the memory, so the
+    // macro pins see registers and the access stays in phase 0.
     // A read that a hold or a stop cancels in phase 0 still reaches the macro
     // and its data is ignored. A waiting write then goes at a later phase 0.
     // No write is set up in the cycle of a stop, so the drops of the stop
@@ -292,39 +330,47 @@ module ldpc_lane #(
     wire read_now = read_armed & ~read_kill;
     wire write_now = request_write;
     wire read_next = plan_read & read_arm;
-    wire write_next = head_busy & head_complete & write_ok[head_slot] & ~head_drop & ~write_block;
-
-    assign post_req = request_valid;
-    assign post_we = request_write;
-    assign post_pos = request_position;
-    assign post_word = request_word;
-    assign post_overflow = request_overflow;
-    assign post_address = request_address;
+    wire write_next = head_busy & (head_held | head_return_last) & write_ok[head_slot] & ~head_drop & ~write_block;
 
     integer index;
 
+    // The memory resets its own request registers, so the reset stays off the
+    // offered request.
+    wire       request_clear = rst | restart;
+    wire       request_valid_load = ~restart & phase & (read_next | write_next);
+    wire       request_write_load = ~restart & phase & write_next & ~read_next;
+
+    assign write_pointer_load = request_clear ? 3'b001 :
+                                ~phase ? ((write_now & post_grant) ? rotate(write_pointer) : write_pointer) :
+                                write_pointer_next;
+
+    // The return that completes the head in phase 1 is known at the end of
+    // phase 0 from the CNU pipeline's return stage, the history and the next
+    // write pointer, so the write request waits for no return logic.
     always @(posedge clk) begin
-        if (rst | restart) begin
+        if (rst) begin
+            head_return_last <= 1'b0;
+        end else if (~phase) begin
+            head_return_last <= return_due & ~read_now & history_last[1] & (|(history_register[1] & write_pointer_load));
+        end
+    end
+
+    always @(posedge clk) begin
+        write_pointer <= write_pointer_load;
+        request_write <= ~rst & request_write_load;
+        if (request_clear) begin
             deferred <= 1'b0;
             busy <= 3'b000;
             complete <= 3'b000;
             read_pointer <= 3'b001;
-            write_pointer <= 3'b001;
             load_select <= 3'b000;
             read_armed <= 1'b0;
-            request_valid <= 1'b0;
-            request_write <= 1'b0;
         end else if (~phase) begin
             deferred <= 1'b0;
             read_armed <= 1'b0;
-            request_valid <= 1'b0;
-            request_write <= 1'b0;
             load_select <= read_now ? read_pointer : 3'b000;
             if (read_now) begin
                 read_pointer <= rotate(read_pointer);
-            end
-            if (write_now & post_grant) begin
-                write_pointer <= rotate(write_pointer);
             end
             for (index = 0; index < 3; index = index + 1) begin
                 if (return_last & return_register[index]) begin
@@ -341,9 +387,6 @@ module ldpc_lane #(
             deferred <= return_valid & capturing;
             load_select <= 3'b000;
             read_armed <= read_next;
-            request_valid <= read_next | write_next;
-            request_write <= write_next & ~read_next;
-            write_pointer <= write_pointer_next;
             for (index = 0; index < 3; index = index + 1) begin
                 if (return_last & return_register[index]) begin
                     complete[index] <= 1'b1;
@@ -379,6 +422,14 @@ module ldpc_lane #(
         end
     endfunction
 
+    // Requests leave as the next cycle's values, which the memory registers.
+    assign post_req = request_valid_load;
+    assign post_we = request_write_load;
+    assign post_pos = position_next;
+    assign post_word = word_next;
+    assign post_overflow = (word_next == 3'd5) & ~position_next[3];
+    assign post_address = column_address(position_next, word_next);
+
     // tags of the piece in each register, free of the reset
     integer entry;
 
@@ -392,23 +443,25 @@ module ldpc_lane #(
         end
     end
 
-    always @(posedge clk) begin
-        if (phase) begin
-            write_select <= write_pointer;
-            request_position <= position_next;
-            request_word <= word_next;
-            request_overflow <= (word_next == 3'd5) & ~position_next[3];
-            request_address <= column_address(position_next, word_next);
-        end
-    end
 
     // hazard compare view
     assign next_rd_valid = present & plan_read;
     assign next_rd_pos = plan_position;
     assign next_rd_word = plan_word;
-    assign pend_valid = busy;
-    assign pend_pos = {tag_position[2], tag_position[1], tag_position[0]};
-    assign pend_word = {tag_word[2], tag_word[1], tag_word[0]};
+
+    // Next reads of both pipelines' lanes of this column against the words
+    // held here for a write
+    wire [2:0] own_hit;
+    wire [2:0] other_hit;
+
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : g_hazard
+            assign own_hit[slot] = next_rd_valid & (plan_position == tag_position[slot]) & (plan_word == tag_word[slot]);
+            assign other_hit[slot] = other_rd_valid & (other_rd_pos == tag_position[slot]) & (other_rd_word == tag_word[slot]);
+        end
+    endgenerate
+
+    assign read_hazard = |(busy & (own_hit | other_hit));
     assign occupied = |busy;
 
 `ifndef SYNTHESIS
@@ -416,6 +469,9 @@ module ldpc_lane #(
     always @(posedge clk) begin
         if (!rst) begin
             assert (!(read_now && |(busy & read_pointer)));
+            if (phase && head_busy && (head_return_last != (return_last && |(return_register & write_pointer)))) begin
+                $error("ldpc_lane: early head completion differs from the return");
+            end
             assert (!(return_now && !(|(busy & return_register)) && !flush && drop == 4'd0));
         end
     end

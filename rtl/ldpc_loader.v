@@ -24,8 +24,8 @@ module ldpc_loader #(
     output reg  [3:0]   pos_loaded_index,
 
     output wire         ld_req,
-    output reg  [17:0]  ld_macro,
-    output reg  [5:0]   ld_addr,
+    output wire [17:0]  ld_macro,
+    output wire [5:0]   ld_addr,
     output wire [255:0] ld_wdata,
     input  wire         ld_grant,
 
@@ -303,13 +303,15 @@ module ldpc_loader #(
         end
     endgenerate
 
+    wire word_clear = rst | frame_start | frame_abort;
+    wire word_valid_load = !word_clear & (word_advance ? next_ready : word_valid);
+
     always @(posedge clk) begin
-        if (rst | frame_start | frame_abort) begin
-            word_valid <= 1'b0;
+        word_valid <= word_valid_load;
+        if (word_clear) begin
             write_word <= 2'd0;
             write_buffer <= 1'b0;
         end else if (word_advance) begin
-            word_valid <= next_ready;
             if (word_load) begin
                 write_word <= word_last ? 2'd0 : write_word + 2'd1;
                 write_buffer <= word_last ? !write_buffer : write_buffer;
@@ -326,28 +328,38 @@ module ldpc_loader #(
         .gclk        (word_clk)
     );
 
+    reg  [17:0] word_macro;
+    reg  [5:0]  word_address;
+    wire [17:0] next_macro = next_overflow ? (18'd1 << (5'd16 + {4'd0, next_col[3]})) : (18'd1 << next_col);
+    wire [5:0]  next_address = next_overflow ? {next_col[2:0], next_pos[2:0]} : column_address(next_pos, next_word);
+
     always @(posedge word_clk) begin
         if (rst) begin
             word_llr <= 160'd0;
-            ld_macro <= 18'd0;
-            ld_addr <= 6'd0;
+            word_macro <= 18'd0;
+            word_address <= 6'd0;
             word_pos_end <= 1'b0;
             word_pos <= 4'd0;
         end else begin
             word_llr <= next_llr;
-            ld_macro <= next_overflow ? (18'd1 << (5'd16 + {4'd0, next_col[3]})) : (18'd1 << next_col);
-            ld_addr <= next_overflow ? {next_col[2:0], next_pos[2:0]} : column_address(next_pos, next_word);
+            word_macro <= next_macro;
+            word_address <= next_address;
             word_pos_end <= (next_col == 4'd15) & group_half[write_buffer] & word_last;
             word_pos <= next_pos;
         end
     end
 
-    assign ld_req = word_valid;
+    // The memory registers the request, so it leaves as the next cycle's.
+    wire [159:0] word_llr_load = word_load ? next_llr : word_llr;
+
+    assign ld_req = word_valid_load;
+    assign ld_macro = word_load ? next_macro : word_macro;
+    assign ld_addr = word_load ? next_address : word_address;
 
     // Posteriors are the LLRs sign-extended to 8 bits
     generate
         for (i = 0; i < 32; i = i + 1) begin : g_extend
-            assign ld_wdata[i*8 +: 8] = {{3{word_llr[i*5 + 4]}}, word_llr[i*5 +: 5]};
+            assign ld_wdata[i*8 +: 8] = {{3{word_llr_load[i*5 + 4]}}, word_llr_load[i*5 +: 5]};
         end
     endgenerate
 

@@ -42,12 +42,7 @@ module ldpc_meet_arb #(
     input  wire [13:0]  pa_slot_odd,
     input  wire         pa_sat_step,
     input  wire         pa_busy,
-    input  wire [15:0]  pa_next_rd_valid,
-    input  wire [63:0]  pa_next_rd_pos,
-    input  wire [47:0]  pa_next_rd_word,
-    input  wire [47:0]  pa_pend_valid,
-    input  wire [191:0] pa_pend_pos,
-    input  wire [143:0] pa_pend_word,
+    input  wire [15:0]  pa_read_hazard,
 
     // Pipeline B
     input  wire         pb_slot_done,
@@ -56,12 +51,7 @@ module ldpc_meet_arb #(
     input  wire [13:0]  pb_slot_odd,
     input  wire         pb_sat_step,
     input  wire         pb_busy,
-    input  wire [15:0]  pb_next_rd_valid,
-    input  wire [63:0]  pb_next_rd_pos,
-    input  wire [47:0]  pb_next_rd_word,
-    input  wire [47:0]  pb_pend_valid,
-    input  wire [191:0] pb_pend_pos,
-    input  wire [143:0] pb_pend_word,
+    input  wire [15:0]  pb_read_hazard,
 
     // Unpacker
     output reg          unpack_start,
@@ -86,7 +76,7 @@ module ldpc_meet_arb #(
     // Timer values one cycle ahead of each event
     localparam [14:0] A_START_DUE = 15'(A0 - 5);
     localparam [14:0] B_START_DUE = 15'(B0 - 5);
-    localparam [14:0] UNPACK_DUE = 15'(F - 9);
+    localparam [14:0] UNPACK_DUE = 15'(F - 10);
     localparam [14:0] OUTPUT_DUE = 15'(F - 1);
 
     // Frame timers, counting cycles from the in_sof beat
@@ -286,34 +276,9 @@ module ldpc_meet_arb #(
         end
     end
 
-    // Hazard compare, registered once and held for two cycles
-    reg [15:0] column_hazard;
-    integer c;
-    integer i;
-
-    always @(*) begin
-        column_hazard = 16'd0;
-        for (c = 0; c < 16; c = c + 1) begin
-            for (i = 0; i < 3; i = i + 1) begin
-                if (pa_pend_valid[c*3 + i]) begin
-                    if (pa_next_rd_valid[c] & (pa_next_rd_pos[c*4 +: 4] == pa_pend_pos[(c*3 + i)*4 +: 4]) & (pa_next_rd_word[c*3 +: 3] == pa_pend_word[(c*3 + i)*3 +: 3])) begin
-                        column_hazard[c] = 1'b1;
-                    end
-                    if (pb_next_rd_valid[c] & (pb_next_rd_pos[c*4 +: 4] == pa_pend_pos[(c*3 + i)*4 +: 4]) & (pb_next_rd_word[c*3 +: 3] == pa_pend_word[(c*3 + i)*3 +: 3])) begin
-                        column_hazard[c] = 1'b1;
-                    end
-                end
-                if (pb_pend_valid[c*3 + i]) begin
-                    if (pa_next_rd_valid[c] & (pa_next_rd_pos[c*4 +: 4] == pb_pend_pos[(c*3 + i)*4 +: 4]) & (pa_next_rd_word[c*3 +: 3] == pb_pend_word[(c*3 + i)*3 +: 3])) begin
-                        column_hazard[c] = 1'b1;
-                    end
-                    if (pb_next_rd_valid[c] & (pb_next_rd_pos[c*4 +: 4] == pb_pend_pos[(c*3 + i)*4 +: 4]) & (pb_next_rd_word[c*3 +: 3] == pb_pend_word[(c*3 + i)*3 +: 3])) begin
-                        column_hazard[c] = 1'b1;
-                    end
-                end
-            end
-        end
-    end
+    // Hazard compare, made per column next to the lanes, registered once and
+    // held for two cycles
+    wire [15:0] column_hazard = pa_read_hazard | pb_read_hazard;
 
     // Hold and stop go out as six equal copies per pipeline, each placed near its users.
     reg hazard;

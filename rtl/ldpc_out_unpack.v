@@ -1,6 +1,6 @@
 // Output unpacker: reads the hard decisions of a decoded frame and sends them as 450 beats.
 // Column block k (position, data column) leaves in beats 3k to 3k + 2, two posterior words per
-// beat. Its six words are read one per cycle, starting six cycles before its first beat, into one
+// beat. Its six words are read one per cycle, starting seven cycles before its first beat, into one
 // of two staging slots, so two column blocks are read at a time from different macros.
 module ldpc_out_unpack (
     input  wire         clk,
@@ -10,7 +10,7 @@ module ldpc_out_unpack (
     input  wire         start,
     input  wire [15:0]  status,
 
-    output reg  [17:0]  up_req,
+    output wire [17:0]  up_req,
     output reg  [107:0] up_addr,
     input  wire [17:0]  up_grant,
     input  wire [575:0] post_sign,
@@ -117,16 +117,23 @@ module ldpc_out_unpack (
     wire [17:0] head_onehot = head_read ? (18'd1 << head_col) : 18'd0;
     wire [17:0] tail_onehot = tail_read ? (18'd1 << tail_macro) : 18'd0;
 
+    // The memory registers the requests, so they leave as the next cycle's.
     integer m;
+    always @(*) begin
+        for (m = 0; m < 18; m = m + 1) begin
+            up_addr[m*6 +: 6] = head_onehot[m] ? head_address : tail_address;
+        end
+    end
+
+    assign up_req = head_onehot | tail_onehot;
+
+    reg [17:0] issue_request;
+
     always @(posedge clk) begin
         if (rst) begin
-            up_req <= 18'd0;
-            up_addr <= 108'd0;
+            issue_request <= 18'd0;
         end else begin
-            up_req <= head_onehot | tail_onehot;
-            for (m = 0; m < 18; m = m + 1) begin
-                up_addr[m*6 +: 6] <= head_onehot[m] ? head_address : tail_address;
-            end
+            issue_request <= up_req;
         end
     end
 
@@ -185,7 +192,61 @@ module ldpc_out_unpack (
         end
     end
 
-    // Macro output select
+    // Sign bits are captured per macro straight from its outputs and selected
+    // a cycle later. The head and the tail never read the same macro at once.
+    wire [575:0] macro_sign;
+
+    genvar macro;
+    generate
+        for (macro = 0; macro < 18; macro = macro + 1) begin : g_macro
+            wire       sign_clk;
+            reg [31:0] sign;
+
+            ldpc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (rst | capture_head_macro[macro] | capture_tail_macro[macro]),
+                .test_enable (scan_en),
+                .gclk        (sign_clk)
+            );
+
+            always @(posedge sign_clk) begin
+                if (rst) begin
+                    sign <= 32'd0;
+                end else begin
+                    sign <= post_sign[macro*32 +: 32];
+                end
+            end
+
+            assign macro_sign[macro*32 +: 32] = sign;
+        end
+    endgenerate
+
+    reg [17:0] select_head_macro;
+    reg [17:0] select_tail_macro;
+    reg [2:0]  select_head_word;
+    reg [2:0]  select_tail_word;
+    reg        select_head_slot;
+    reg        select_tail_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            select_head_macro <= 18'd0;
+            select_tail_macro <= 18'd0;
+            select_head_word <= 3'd0;
+            select_tail_word <= 3'd0;
+            select_head_slot <= 1'b0;
+            select_tail_slot <= 1'b0;
+        end else begin
+            select_head_macro <= capture_head_macro;
+            select_tail_macro <= capture_tail_macro;
+            select_head_word <= capture_head_word;
+            select_tail_word <= capture_tail_word;
+            select_head_slot <= capture_head_slot;
+            select_tail_slot <= capture_tail_slot;
+        end
+    end
+
+    // Macro sign select
     reg [31:0] head_sign;
     reg [31:0] tail_sign;
 
@@ -193,15 +254,15 @@ module ldpc_out_unpack (
         head_sign = 32'd0;
         tail_sign = 32'd0;
         for (m = 0; m < 18; m = m + 1) begin
-            head_sign = head_sign | ({32{capture_head_macro[m]}} & post_sign[m*32 +: 32]);
-            tail_sign = tail_sign | ({32{capture_tail_macro[m]}} & post_sign[m*32 +: 32]);
+            head_sign = head_sign | ({32{select_head_macro[m]}} & macro_sign[m*32 +: 32]);
+            tail_sign = tail_sign | ({32{select_tail_macro[m]}} & macro_sign[m*32 +: 32]);
         end
     end
 
     // Staging slots, each word clocked only when it captures
     wire [383:0] slot_words;
-    wire         head_capture = |capture_head_macro;
-    wire         tail_capture = |capture_tail_macro;
+    wire         head_capture = |select_head_macro;
+    wire         tail_capture = |select_tail_macro;
 
     genvar slot;
     genvar word;
@@ -213,9 +274,9 @@ module ldpc_out_unpack (
                 reg [31:0] word_sign;
 
                 if (word < 3) begin : g_head
-                    assign word_capture = head_capture & (capture_head_slot == slot[0]) & (capture_head_word == word[2:0]);
+                    assign word_capture = head_capture & (select_head_slot == slot[0]) & (select_head_word == word[2:0]);
                 end else begin : g_tail
-                    assign word_capture = tail_capture & (capture_tail_slot == slot) & (capture_tail_word == word);
+                    assign word_capture = tail_capture & (select_tail_slot == slot) & (select_tail_word == word);
                 end
 
                 ldpc_clock_gate u_gate (
@@ -238,7 +299,7 @@ module ldpc_out_unpack (
         end
     endgenerate
 
-    // Beat schedule, first beat loaded seven cycles after start
+    // Beat schedule, first beat loaded eight cycles after start
     reg [8:0]  tick;
     reg        beat_active;
     reg [8:0]  beat_count;
@@ -260,9 +321,9 @@ module ldpc_out_unpack (
             frame_status <= status;
         end else begin
             if (tick != 9'd0) begin
-                tick <= (tick == 9'd6) ? 9'd0 : tick + 9'd1;
+                tick <= (tick == 9'd7) ? 9'd0 : tick + 9'd1;
             end
-            if (tick == 9'd6) begin
+            if (tick == 9'd7) begin
                 beat_active <= 1'b1;
                 beat_count <= 9'd0;
                 beat_part <= 2'd0;
@@ -298,7 +359,7 @@ module ldpc_out_unpack (
         if (rst) begin
             unpack_error <= 1'b0;
         end else begin
-            unpack_error <= |(up_req & ~up_grant);
+            unpack_error <= |(issue_request & ~up_grant);
         end
     end
 

@@ -102,9 +102,7 @@ module ldpc_tile #(
     wire [15:0]   pa_next_rd_valid;
     wire [63:0]   pa_next_rd_pos;
     wire [47:0]   pa_next_rd_word;
-    wire [47:0]   pa_pend_valid;
-    wire [191:0]  pa_pend_pos;
-    wire [143:0]  pa_pend_word;
+    wire [15:0]   pa_read_hazard;
     wire [15:0]   pa_post_req;
     wire [15:0]   pa_post_we;
     wire [63:0]   pa_post_pos;
@@ -141,9 +139,10 @@ module ldpc_tile #(
         .next_rd_valid (pa_next_rd_valid),
         .next_rd_pos   (pa_next_rd_pos),
         .next_rd_word  (pa_next_rd_word),
-        .pend_valid    (pa_pend_valid),
-        .pend_pos      (pa_pend_pos),
-        .pend_word     (pa_pend_word),
+        .other_rd_valid (pb_next_rd_valid),
+        .other_rd_pos  (pb_next_rd_pos),
+        .other_rd_word (pb_next_rd_word),
+        .read_hazard   (pa_read_hazard),
         .post_req      (pa_post_req),
         .post_we       (pa_post_we),
         .post_pos      (pa_post_pos),
@@ -170,9 +169,7 @@ module ldpc_tile #(
     wire [15:0]   pb_next_rd_valid;
     wire [63:0]   pb_next_rd_pos;
     wire [47:0]   pb_next_rd_word;
-    wire [47:0]   pb_pend_valid;
-    wire [191:0]  pb_pend_pos;
-    wire [143:0]  pb_pend_word;
+    wire [15:0]   pb_read_hazard;
     wire [15:0]   pb_post_req;
     wire [15:0]   pb_post_we;
     wire [63:0]   pb_post_pos;
@@ -209,9 +206,10 @@ module ldpc_tile #(
         .next_rd_valid (pb_next_rd_valid),
         .next_rd_pos   (pb_next_rd_pos),
         .next_rd_word  (pb_next_rd_word),
-        .pend_valid    (pb_pend_valid),
-        .pend_pos      (pb_pend_pos),
-        .pend_word     (pb_pend_word),
+        .other_rd_valid (pa_next_rd_valid),
+        .other_rd_pos  (pa_next_rd_pos),
+        .other_rd_word (pa_next_rd_word),
+        .read_hazard   (pb_read_hazard),
         .post_req      (pb_post_req),
         .post_we       (pb_post_we),
         .post_pos      (pb_post_pos),
@@ -324,24 +322,14 @@ module ldpc_tile #(
         .pa_slot_odd        (pa_slot_odd),
         .pa_sat_step        (pa_sat_step),
         .pa_busy            (pa_busy),
-        .pa_next_rd_valid   (pa_next_rd_valid),
-        .pa_next_rd_pos     (pa_next_rd_pos),
-        .pa_next_rd_word    (pa_next_rd_word),
-        .pa_pend_valid      (pa_pend_valid),
-        .pa_pend_pos        (pa_pend_pos),
-        .pa_pend_word       (pa_pend_word),
+        .pa_read_hazard     (pa_read_hazard),
         .pb_slot_done       (pb_slot_done),
         .pb_slot_index      (pb_slot_index),
         .pb_slot_clean      (pb_slot_clean),
         .pb_slot_odd        (pb_slot_odd),
         .pb_sat_step        (pb_sat_step),
         .pb_busy            (pb_busy),
-        .pb_next_rd_valid   (pb_next_rd_valid),
-        .pb_next_rd_pos     (pb_next_rd_pos),
-        .pb_next_rd_word    (pb_next_rd_word),
-        .pb_pend_valid      (pb_pend_valid),
-        .pb_pend_pos        (pb_pend_pos),
-        .pb_pend_word       (pb_pend_word),
+        .pb_read_hazard     (pb_read_hazard),
         .unpack_start       (unpack_start),
         .unpack_status      (unpack_status),
         .frames_decoded     (frames_decoded),
