@@ -68,7 +68,7 @@ every run:
 
 * girth at least 6 (no two check rows share two columns with equal shift
   differences modulo 192);
-* the parity columns reach the rank of the whole matrix (see `Encoding`_);
+* the parity columns reach the rank of the whole matrix (see `Bit order and encoding`_);
 * the overflow-port rule and the hazard rule of the schedule, both checked by a
   cycle replay of the whole decode (see `Schedule replay`_).
 
@@ -113,8 +113,8 @@ columns and the stored state of its previous update:
    from the stored state. In a frame's first sweep of each pipeline every old
    message is 0 (check state is never cleared).
 2. Extrinsic q_c = p_c - m_c, kept exactly in 9 bits (-142 to 142).
-3. a_c = min(|q_c|, 15), s_c = (q_c < 0). An extrinsic with |q_c| > 15 is a
-   saturation event.
+3. a_c = min(abs(q_c), 15), s_c = (q_c < 0). An extrinsic with abs(q_c) > 15
+   is a saturation event.
 4. min1 = the least a_c, idx = the lowest column index holding it,
    min2 = the least a_c over the other members.
 5. min1' = max(min1 - beta, 0), min2' = max(min2 - beta, 0).

@@ -4,16 +4,18 @@ Runs
 Each decisive run has a record in this folder. Figures are at the slow corner
 (SS, 0.63 V, 100 C) for setup and the fast corner for hold; slack in ps.
 
-==================  ==========  =========  ==========  ========  ========  =====  ==========  ============================
-run                 stage       WNS        TNS (ns)    hold      overflow  DRC    cells       record
-==================  ==========  =========  ==========  ========  ========  =====  ==========  ============================
-synth_01            synthesis   -177 (1)   -249.4      n/a       n/a       n/a    135,366     first_synthesis.rst
-place_01            placement   -118.1     -48.5       n/a       1 (2)     n/a    152,556 (3) place_01.rst
-place_02            placement   -164.2     -58.1       n/a       n/a       n/a    138,622     place_02.rst
-cts_01              clock tree  -204       -240        +0.7      n/a       n/a    138,622     cts_01.rst
-route_01            global rt.  n/a        n/a         n/a       2,418     n/a    138,622     route_01.rst
-signoff_01          sign-off    open       open        open      open      open   156,020 (4) signoff_01.rst
-==================  ==========  =========  ==========  ========  ========  =====  ==========  ============================
+==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
+run                 stage       WNS        TNS (ns)    hold      overflow  DRC    cells         record
+==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
+synth_01            synthesis   -177 (1)   -249.4      n/a       n/a       n/a    135,366       first_synthesis.rst
+place_01            placement   -118.1     -48.5       n/a       1 (2)     n/a    152,556 (3)   place_01.rst
+place_02            placement   -164.2     -58.1       n/a       n/a       n/a    138,622       place_02.rst
+cts_01              clock tree  -204       -240        +0.7      n/a       n/a    138,622       cts_01.rst
+route_01            global rt.  n/a        n/a         n/a       2,418     n/a    138,622       route_01.rst
+place_03            placement   -156.5     -74.5       n/a       n/a       n/a    155,917       cts_02.rst
+cts_02              clock tree  -87.8      -97.6       +5.0      n/a       n/a    155,917       cts_02.rst
+signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
+==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
 (2) Overflowing edges of a trial global route.

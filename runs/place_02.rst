@@ -19,15 +19,15 @@ failing endpoints                 1,373        1,037
 
 Failing endpoints by group (worst slack, count):
 
-==========================================================  =======  =====
-group                                                       worst    count
-==========================================================  =======  =====
-posterior macro pins ``u_edge_mem.g_post[*].u_ram.u_macro``  -164.2   574
-unpacker sign capture ``u_out_unpack...word_sign``           -112.3   330
-hazard hold ``u_meet_arb.hold``                              -105.3   12
-CNU feed ``g_cnu[*].u_cnu.input_posterior`` (A / B)          -97.9    72
-loader grant loop ``u_in_packer.u_loader``                   -76.2    5
-==========================================================  =======  =====
+============================================================  =======  =====
+group                                                         worst    count
+============================================================  =======  =====
+posterior macro pins ``u_edge_mem.g_post[*].u_ram.u_macro``   -164.2   574
+unpacker sign capture ``u_out_unpack...word_sign``            -112.3   330
+hazard hold ``u_meet_arb.hold``                               -105.3   12
+CNU feed ``g_cnu[*].u_cnu.input_posterior`` (A / B)           -97.9    72
+loader grant loop ``u_in_packer.u_loader``                    -76.2    5
+============================================================  =======  =====
 
 Worst path: ``u_pipe_b.g_lane[8].u_lane.write_select[0]`` fans out through a
 five-buffer tree (262 ps) to the overflow macro's 256 data bits, then through
