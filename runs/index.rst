@@ -14,6 +14,7 @@ cts_01              clock tree  -204       -240        +0.7      n/a       n/a  
 route_01            global rt.  n/a        n/a         n/a       2,418     n/a    138,622       route_01.rst
 place_03            placement   -156.5     -74.5       n/a       n/a       n/a    155,917       cts_02.rst
 cts_02              clock tree  -87.8      -97.6       +5.0      n/a       n/a    155,917       cts_02.rst
+route_02            global rt.  -528.8     -1028       -15.5     0 (5)     n/a    155,917       route_02.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
 
@@ -21,3 +22,4 @@ signoff_01          sign-off    open       open        open      open      open 
 (2) Overflowing edges of a trial global route.
 (3) Synthesized cells of the netlist placed, before the CNU was trimmed.
 (4) The synthesized netlist that the run read, during the second RTL timing round.
+(5) 313 edges over the adjusted capacity, none short of free tracks.

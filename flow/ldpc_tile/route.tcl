@@ -67,6 +67,16 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
   -digits 1 > $reports/5_1_global_route_hold_paths.rpt
 save_stage 5_1_global_route
 
+# Detailed routing starts only when setup is nearly met on the global routes,
+# within 5% of the period, since the router gives nothing back afterwards.
+set setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
+set setup_worst [sta::worst_slack -max]
+if {$setup_worst < $setup_floor} {
+  puts [format "route: setup %.1f ps on global routes, under %.1f ps: no detailed route" \
+    $setup_worst $setup_floor]
+  error "setup not nearly met at global route"
+}
+
 # Detailed route
 detailed_route \
   -output_drc [file join $reports 5_2_route_drc.rpt] \
