@@ -15,6 +15,7 @@ route_01            global rt.  n/a        n/a         n/a       2,418     n/a  
 place_03            placement   -156.5     -74.5       n/a       n/a       n/a    155,917       cts_02.rst
 cts_02              clock tree  -87.8      -97.6       +5.0      n/a       n/a    155,917       cts_02.rst
 route_02            global rt.  -528.8     -1028       -15.5     0 (5)     n/a    155,917       route_02.rst
+route_03 (6)        global rt.  -553.2     n/a         n/a       n/a       n/a    157,649       route_03.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
 
@@ -23,3 +24,4 @@ signoff_01          sign-off    open       open        open      open      open 
 (3) Synthesized cells of the netlist placed, before the CNU was trimmed.
 (4) The synthesized netlist that the run read, during the second RTL timing round.
 (5) 313 edges over the adjusted capacity, none short of free tracks.
+(6) An RTL change that was not kept.
