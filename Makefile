@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture check_floorplan cts route gds scan_check check_cts FORCE
+.PHONY: all synth floorplan place picture check_floorplan cts route gds scan_check check_cts signoff FORCE
 
 all: place
 
@@ -146,5 +146,14 @@ scan_check: $(LAYOUT_DIR)/$(SCAN_STAGE).odb
 check_cts: $(LAYOUT_DIR)/4_cts.odb
 	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/4_cts.def
 	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/4_cts.def
+
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
+# command and the project's own checks on the final layout
+signoff: gds
+	$(MAKE) check_floorplan
+	$(MAKE) scan_check SCAN_STAGE=ldpc_tile_final
+	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/ldpc_tile_final.def
+	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/ldpc_tile_final.def
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 FORCE:
