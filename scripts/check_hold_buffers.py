@@ -13,14 +13,12 @@ import re
 import sys
 from pathlib import Path
 
+from def_components import InputError, def_components
+
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MACRO = re.compile(r"^fakeram")
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^HB\d")
-
-
-class InputError(Exception):
-    pass
 
 
 def lef_areas(paths):
@@ -41,36 +39,6 @@ def lef_areas(paths):
     if not areas:
         raise InputError("no cell sizes in " + ", ".join(map(str, paths)))
     return areas
-
-
-def def_components(path):
-    """(instance, master) of a DEF's COMPONENTS."""
-    components = []
-    expected = None
-    statement = ""
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if expected is None:
-                if words[:1] == ["COMPONENTS"]:
-                    if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
-                        raise InputError(f"{path}: cannot read '{line.strip()}'")
-                    expected = int(words[1])
-                continue
-            if words[:2] == ["END", "COMPONENTS"]:
-                break
-            statement += " " + line.strip()
-            if statement.endswith(";"):
-                fields = statement.split()
-                if len(fields) < 4 or fields[0] != "-":
-                    raise InputError(f"{path}: cannot read component '{statement.strip()[:80]}'")
-                components.append((fields[1], fields[2]))
-                statement = ""
-        else:
-            raise InputError(f"{path}: no complete COMPONENTS section")
-    if len(components) != expected:
-        raise InputError(f"{path}: COMPONENTS says {expected}, found {len(components)}")
-    return components
 
 
 def main():

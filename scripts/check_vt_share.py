@@ -9,46 +9,17 @@ import re
 import sys
 from collections import Counter
 
+from def_components import InputError, def_components
+
 KIT_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MACRO = re.compile(r"^fakeram")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
-class InputError(Exception):
-    pass
-
-
 def def_masters(path):
-    """Masters of a DEF's COMPONENTS, one statement at a time."""
-    masters = []
-    expected = None
-    statement = ""
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if expected is None:
-                if words[:1] == ["COMPONENTS"]:
-                    if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
-                        raise InputError(f"{path}: cannot read '{line.strip()}'")
-                    expected = int(words[1])
-                continue
-            if words[:2] == ["END", "COMPONENTS"]:
-                break
-            statement += " " + line.strip()
-            if statement.endswith(";"):
-                fields = statement.split()
-                if len(fields) < 4 or fields[0] != "-":
-                    raise InputError(f"{path}: cannot read component '{statement.strip()[:80]}'")
-                masters.append(fields[2])
-                statement = ""
-        else:
-            raise InputError(f"{path}: no complete COMPONENTS section")
-    if statement.strip():
-        raise InputError(f"{path}: cannot read component '{statement.strip()[:80]}'")
-    if len(masters) != expected:
-        raise InputError(f"{path}: COMPONENTS says {expected}, found {len(masters)}")
-    return masters
+    """Masters of a DEF's COMPONENTS."""
+    return [master for _, master in def_components(path)]
 
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
