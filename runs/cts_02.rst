@@ -42,3 +42,17 @@ stage's repair must take.
 Next: the overflow write request and winner from registered flags,
 replicated ``running`` and ``read_arm`` per lane group, and the hold OR path;
 then routability (``route_01.rst``).
+
+Early sign-off of this layout (``signoff run --early`` on the stitched,
+placed DEF of commit ``04a4a8b``, as the landing check runs it):
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed
+           note: only taps were judged, by the rows and by the 220843 of 220843 cells that lie on one
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+           note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+   PASS  sdc          23 of 23 items passed
+   figures: timed_endpoints=1.9958e+05 exceptions=10 excepted_endpoints=536
+   SIGNOFF PARTIAL ldpc_tile (not signed off): 4 passed
