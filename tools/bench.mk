@@ -13,7 +13,7 @@ SEED ?= 1
 
 .PHONY: bench bench4
 
-$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_FILES) rtl/ldpc_shift_table.vh rtl/ldpc_post_map.vh
+$(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_FILES) rtl/ldpc_shift_table.vh
 	@mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -Wno-fatal -j 3 --timescale 1ns/1ps -Irtl --top-module $(BENCH_TOP) \
 	  -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR).build.log 2>&1 \

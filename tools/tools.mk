@@ -42,7 +42,7 @@ define count_cells
 	@cat $1/counts.txt
 endef
 
-SYNTH_INPUTS := tools/synth.tcl design.json $(RTL_FILES) rtl/ldpc_shift_table.vh rtl/ldpc_post_map.vh $(SDC_FILES)
+SYNTH_INPUTS := tools/synth.tcl design.json $(RTL_FILES) rtl/ldpc_shift_table.vh $(SDC_FILES)
 
 # The netlist is rebuilt when the content of an input changes (stamp holds their hash).
 $(SYNTH_DIR)/synth.sha: FORCE
