@@ -410,8 +410,17 @@ module ldpc_lane #(
     wire [3:0] position_next = read_next ? plan_position : head_position;
     wire [2:0] word_next = read_next ? plan_word : head_word;
 
-
-    `include "ldpc_post_map.vh"
+    function automatic [5:0] column_address;
+        input [3:0] position;
+        input [2:0] word;
+        begin
+            if (position[3]) begin
+                column_address = 6'd40 + 6'd6 * {3'd0, position[2:0]} + {3'd0, word};
+            end else begin
+                column_address = 6'd5 * {3'd0, position[2:0]} + {3'd0, word};
+            end
+        end
+    endfunction
 
     // Requests leave as the next cycle's values, which the memory registers.
     assign post_req = request_valid_load;

@@ -36,7 +36,27 @@ module ldpc_loader #(
     localparam A0 = 3136 - 2 * T;
     localparam B0 = 3137;
 
-    `include "ldpc_post_map.vh"
+    // Column macro address of word w of position p
+    function automatic [5:0] column_address(input [3:0] pos, input [2:0] word);
+        reg [5:0] base;
+        begin
+            case (pos)
+                4'd0:    base = 6'd0;
+                4'd1:    base = 6'd5;
+                4'd2:    base = 6'd10;
+                4'd3:    base = 6'd15;
+                4'd4:    base = 6'd20;
+                4'd5:    base = 6'd25;
+                4'd6:    base = 6'd30;
+                4'd7:    base = 6'd35;
+                4'd8:    base = 6'd40;
+                4'd9:    base = 6'd46;
+                4'd10:   base = 6'd52;
+                default: base = 6'd58;
+            endcase
+            column_address = base + {3'd0, word};
+        end
+    endfunction
 
     // Channel macros of a group by its kind (group index mod 3)
     function automatic [11:0] kind_macros(input [1:0] kind);
