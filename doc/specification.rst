@@ -548,6 +548,12 @@ freeze. Data flows west to east:
 * Columns 0 to 7 have their eight column macros and overflow macro 16 in two
   mirrored stacks, pins facing a shared lane column where lane c of both
   pipelines sits next to macro c. Columns 8 to 15 repeat this further east.
+  The outer stack of each group holds five macros, the overflow macro in its
+  middle. The inner stack, between the lanes and the CNUs, holds four macros
+  as two pairs at the south and north edges of the core, which leaves a
+  window of about 96 um at mid-height. The feed and return buses cross there
+  on every horizontal layer. Over a full stack they could use only M6, and
+  the global router detoured them by up to ten times their length.
 * Between the two halves a middle column holds the CNUs of both pipelines,
   with pipeline A's eight check-state macros at its north end and B's at its
   south end, so the feed and return buses of each half run at most one half

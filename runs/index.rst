@@ -16,6 +16,8 @@ place_03            placement   -156.5     -74.5       n/a       n/a       n/a  
 cts_02              clock tree  -87.8      -97.6       +5.0      n/a       n/a    155,917       cts_02.rst
 route_02            global rt.  -528.8     -1028       -15.5     0 (5)     n/a    155,917       route_02.rst
 route_03 (6)        global rt.  -553.2     n/a         n/a       n/a       n/a    157,649       route_03.rst
+route_04            global rt.  -374.5     -305        +1.7      794 (7)   n/a    155,917       route_04.rst
+route_05            global rt.  -125.4     -132        +7.1      24 (5)    n/a    155,917       route_04.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a    157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
@@ -26,3 +28,4 @@ signoff_01          sign-off    open       open        open      open      open 
 (4) The synthesized netlist that the run read, during the second RTL timing round.
 (5) 313 edges over the adjusted capacity, none short of free tracks.
 (6) An RTL change that was not kept.
+(7) Gcell edges over the adjusted capacity, one of them short of free tracks.

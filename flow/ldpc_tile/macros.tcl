@@ -97,20 +97,37 @@ place_stack [pick $channel_buffer {3 4 5}] $east_x [expr {$core_top - 3 * $short
 place_stack [pick $channel_buffer {6 7 8}] $core_left $core_bottom MY
 place_stack [pick $channel_buffer {9 10 11}] $east_x $core_bottom R0
 
-# Posterior groups: the overflow macro sits in the middle of the west stack
-# of its group, whose sixteen lanes it serves. Stacks are centred in height.
-proc place_group {macros x} {
-  global core_bottom core_height wide tall lane_width pin_strip
-  set west_y [expr {$core_bottom + [snap [expr {($core_height - 5 * $tall) / 2}] 2.16]}]
-  set east_y [expr {$core_bottom + [snap [expr {($core_height - 4 * $tall) / 2}] 2.16]}]
-  place_stack [lrange $macros 0 4] $x $west_y MY $pin_strip
-  place_stack [lrange $macros 5 8] [expr {$x + $wide + $lane_width}] $east_y R0 $pin_strip
+# Posterior groups. The outer stack of each group (west for columns 0 to 7,
+# east for 8 to 15) holds five macros, the overflow macro in the middle, and
+# is centred in height. The inner stack, between the lanes and the CNU
+# column, holds four macros as two pairs at the core's south and north
+# edges, so the feed and return buses cross between them at the CNUs'
+# height on every horizontal layer and not on M6 over the macros alone.
+proc place_group {outer inner x outer_side} {
+  global core_bottom core_top core_height wide tall lane_width pin_strip
+  set outer_y [expr {$core_bottom + [snap [expr {($core_height - 5 * $tall) / 2}] 2.16]}]
+  set north_y [expr {$core_bottom + floor(($core_height - 2 * $tall) / 2.16) * 2.16}]
+  if {$outer_side eq "west"} {
+    set outer_x $x
+    set inner_x [expr {$x + $wide + $lane_width}]
+    set outer_orientation MY
+    set inner_orientation R0
+  } else {
+    set inner_x $x
+    set outer_x [expr {$x + $wide + $lane_width}]
+    set outer_orientation R0
+    set inner_orientation MY
+  }
+  place_stack $outer $outer_x $outer_y $outer_orientation $pin_strip
+  place_stack [lrange $inner 0 1] $inner_x $core_bottom $inner_orientation $pin_strip
+  place_stack [lrange $inner 2 3] $inner_x $north_y $inner_orientation $pin_strip
 }
 
 set group_x [expr {$core_left + $buffer_width + $packer_width}]
-place_group [pick $posterior {0 1 16 2 3 4 5 6 7}] $group_x
+place_group [pick $posterior {0 1 16 2 3}] [pick $posterior {4 5 6 7}] $group_x west
 set cnu_x [expr {$group_x + 2 * $wide + $lane_width}]
-place_group [pick $posterior {8 9 17 10 11 12 13 14 15}] [expr {$cnu_x + $cnu_width}]
+place_group [pick $posterior {12 13 17 14 15}] [pick $posterior {8 9 10 11}] \
+  [expr {$cnu_x + $cnu_width}] east
 
 # Check-state macros: two rows of two mirrored pairs for each pipeline, A at
 # the north end of the CNU column and B at the south end, around the CNUs

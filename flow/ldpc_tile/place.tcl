@@ -6,7 +6,11 @@ open_stage 6_pdn
 set reports [file join $::env(LAYOUT_DIR) reports]
 file mkdir $reports
 
-global_placement -timing_driven -density 0.62
+# The cells take about 40% of the room between the macros. At a target
+# density of 0.62 the lanes packed beside their macros and the global router
+# detoured their buses around the crowd; at 0.50, with cells swollen where
+# the routes crowd, setup on global routes was 250 ps better.
+global_placement -timing_driven -routability_driven -density 0.50
 
 estimate_parasitics -placement
 repair_design
