@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture check_floorplan cts route gds scan_check check_cts signoff FORCE
+.PHONY: all synth floorplan place picture check_floorplan cts route eco gds scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -124,13 +124,21 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha
 
 cts: $(LAYOUT_DIR)/4_cts.odb
 
-# Global and detailed routing, fill; stops on global-route overflow
-$(LAYOUT_DIR)/ldpc_tile_final.sha: $(LAYOUT_DIR)/4_cts.odb FORCE
+# Global and detailed routing; stops on global-route overflow
+$(LAYOUT_DIR)/5_2_route.sha: $(LAYOUT_DIR)/4_cts.odb FORCE
 	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/route.tcl $(LAYOUT_DIR)/4_cts.sha)
-$(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
-	$(call layout_stage,ldpc_tile_final,route)
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_2_route.sha
+	$(call layout_stage,5_2_route,route)
 
-route: $(LAYOUT_DIR)/ldpc_tile_final.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+
+# Timing ECO on the routed tile, fill and the final database
+$(LAYOUT_DIR)/ldpc_tile_final.sha: $(LAYOUT_DIR)/5_2_route.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(LAYOUT_DIR)/5_2_route.sha)
+$(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
+	$(call layout_stage,ldpc_tile_final,eco)
+
+eco: $(LAYOUT_DIR)/ldpc_tile_final.odb
 
 $(LAYOUT_DIR)/ldpc_tile_final.gds: $(LAYOUT_DIR)/ldpc_tile_final.odb $(FLOW_DIR)/gds_merge.py
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py $(LAYOUT_DIR)/ldpc_tile_final.def $@
@@ -147,13 +155,23 @@ check_cts: $(LAYOUT_DIR)/4_cts.odb
 	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/4_cts.def
 	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/4_cts.def
 
+# Own checks on the final layout: scan shift through every chain, SLVT share,
+# hold-buffer area
+final_checks: $(LAYOUT_DIR)/ldpc_tile_final.odb
+	$(MAKE) scan_check SCAN_STAGE=ldpc_tile_final
+	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/ldpc_tile_final.def
+	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/ldpc_tile_final.def
+
+# Supply feed points of the bump array for the sign-off IR analysis,
+# generated from the power grid and committed
+power_sources: $(LAYOUT_DIR)/6_pdn.odb
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/6_pdn.def -o signoff/$(DESIGN).power.toml
+
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command and the project's own checks on the final layout
 signoff: gds
 	$(MAKE) check_floorplan
-	$(MAKE) scan_check SCAN_STAGE=ldpc_tile_final
-	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/ldpc_tile_final.def
-	python3 scripts/check_hold_buffers.py $(LAYOUT_DIR)/ldpc_tile_final.def
+	$(MAKE) final_checks
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
 
 FORCE:

@@ -1,4 +1,4 @@
-include = "signoff/ldpc_tile.limits.toml"
+include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml"]
 design = "design.json"
 
 [files]

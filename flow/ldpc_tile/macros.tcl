@@ -21,11 +21,14 @@ proc pick {instances indices} {
   return $picked
 }
 
-# Places macros in a vertical stack from y upward, first macro at the bottom.
+# Places macros in a vertical stack from y upward, first macro at the bottom,
+# with a gap between macros: the lowest pin of a memory lies 48 nm above its
+# edge and breaks M4 spacing to an abutting memory's obstruction.
 # Every memory has its signal pins on its west edge (R0), so an MY stack
 # faces east and an R0 stack west. A strip along the pin edge, if given, is
 # recorded for its keep-out.
 set pin_strips {}
+set stack_gap 1.08
 proc place_stack {macros x y orientation {strip 0}} {
   set x0 [lindex [ord::get_core_area] 0]
   set x [expr {$x0 + [snap [expr {$x - $x0}] 0.054]}]
@@ -41,7 +44,7 @@ proc place_stack {macros x y orientation {strip 0}} {
       set pin_x [microns [$box xMin]]
       lappend ::pin_strips [list [expr {$pin_x - $strip}] $bottom $pin_x $top]
     }
-    set y $top
+    set y [expr {$top + $::stack_gap}]
   }
 }
 
@@ -83,7 +86,10 @@ set pin_strip 4.32
 set packer_width 20.0
 set unpacker_width 15.0
 set buffer_width [expr {2 * $narrow + $pair_channel}]
-set cnu_width [expr {4 * $narrow + 2 * $pair_channel + 0.108}]
+# The CNU column keeps a gap to the posterior stacks on either side, whose
+# backs face it.
+set column_gap 1.08
+set cnu_width [expr {4 * $narrow + 2 * $pair_channel + 2 * $column_gap + 0.108}]
 set lane_width [expr {($core_width - $buffer_width - $packer_width - $cnu_width
   - $unpacker_width - 4 * $wide) / 2}]
 puts [format "macros: lane columns %.1f um wide" $lane_width]
@@ -92,8 +98,11 @@ puts [format "macros: lane columns %.1f um wide" $lane_width]
 # at the top and three at the bottom, with the input ports and the packer's
 # input register in the gap at mid-height
 set east_x [expr {$core_left + $narrow + $pair_channel}]
-place_stack [pick $channel_buffer {0 1 2}] $core_left [expr {$core_top - 3 * $short}] MY
-place_stack [pick $channel_buffer {3 4 5}] $east_x [expr {$core_top - 3 * $short}] R0
+# Stacks that end at the core's top start a row lower, since placement
+# rounds each macro's place up.
+set buffer_top_y [expr {$core_top - 3 * $short - 2 * $stack_gap - 0.27}]
+place_stack [pick $channel_buffer {0 1 2}] $core_left $buffer_top_y MY
+place_stack [pick $channel_buffer {3 4 5}] $east_x $buffer_top_y R0
 place_stack [pick $channel_buffer {6 7 8}] $core_left $core_bottom MY
 place_stack [pick $channel_buffer {9 10 11}] $east_x $core_bottom R0
 
@@ -104,9 +113,9 @@ place_stack [pick $channel_buffer {9 10 11}] $east_x $core_bottom R0
 # edges, so the feed and return buses cross between them at the CNUs'
 # height on every horizontal layer and not on M6 over the macros alone.
 proc place_group {outer inner x outer_side} {
-  global core_bottom core_top core_height wide tall lane_width pin_strip
-  set outer_y [expr {$core_bottom + [snap [expr {($core_height - 5 * $tall) / 2}] 2.16]}]
-  set north_y [expr {$core_bottom + floor(($core_height - 2 * $tall) / 2.16) * 2.16}]
+  global core_bottom core_top core_height wide tall lane_width pin_strip stack_gap
+  set outer_y [expr {$core_bottom + [snap [expr {($core_height - 5 * $tall - 4 * $stack_gap) / 2}] 2.16]}]
+  set north_y [expr {$core_bottom + floor(($core_height - 2 * $tall - $stack_gap) / 2.16) * 2.16}]
   if {$outer_side eq "west"} {
     set outer_x $x
     set inner_x [expr {$x + $wide + $lane_width}]
@@ -131,10 +140,10 @@ place_group [pick $posterior {12 13 17 14 15}] [pick $posterior {8 9 10 11}] \
 
 # Check-state macros: two rows of two mirrored pairs for each pipeline, A at
 # the north end of the CNU column and B at the south end, around the CNUs
-foreach {macros y} [list $state_a [expr {$core_top - 2 * $short}] $state_b $core_bottom] {
+foreach {macros y} [list $state_a [expr {$core_top - 2 * $short - $stack_gap - 0.27}] $state_b $core_bottom] {
   for {set pair 0} {$pair < 4} {incr pair} {
-    set x [expr {$cnu_x + ($pair % 2) * ($cnu_width / 2)}]
-    set row_y [expr {$y + ($pair / 2) * $short}]
+    set x [expr {$cnu_x + $column_gap + ($pair % 2) * ($cnu_width / 2 - $column_gap)}]
+    set row_y [expr {$y + ($pair / 2) * ($short + $stack_gap)}]
     place_stack [list [lindex $macros [expr {2 * $pair}]]] $x $row_y MY
     place_stack [list [lindex $macros [expr {2 * $pair + 1}]]] \
       [expr {$x + $narrow + $pair_channel}] $row_y R0

@@ -27,7 +27,8 @@ set_io_pin_constraint -pin_names [port_names out_*] \
   -region right:[expr {$middle - $output_span / 2}]-[expr {$middle + $output_span / 2}]
 
 # The clock enters at the middle of the north edge, where its tree starts
-set clock_x [snap [expr {$die_width / 2}] 0.048]
+# M5 tracks lie 12 nm off the 48 nm grid.
+set clock_x [expr {0.012 + [snap [expr {$die_width / 2}] 0.048]}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x [lindex $die 3]] \
   -pin_size {0.024 0.192}
 

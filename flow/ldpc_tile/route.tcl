@@ -1,4 +1,4 @@
-# Global and detailed routing, fill and the final database
+# Global and detailed routing
 
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 4_cts
@@ -67,16 +67,6 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
   -digits 1 > $reports/5_1_global_route_hold_paths.rpt
 save_stage 5_1_global_route
 
-# Detailed routing starts only when setup is nearly met on the global routes,
-# within 5% of the period, since the router gives nothing back afterwards.
-set setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
-set setup_worst [sta::worst_slack -max]
-if {$setup_worst < $setup_floor} {
-  puts [format "route: setup %.1f ps on global routes, under %.1f ps: no detailed route" \
-    $setup_worst $setup_floor]
-  error "setup not nearly met at global route"
-}
-
 # Detailed route
 detailed_route \
   -output_drc [file join $reports 5_2_route_drc.rpt] \
@@ -90,30 +80,3 @@ if {$antenna_nets > 0} {
   detailed_route -output_drc [file join $reports 5_2_route_drc.rpt] -verbose 1
 }
 save_stage 5_2_route
-
-# Fill and supplies
-# The rows mix three threshold flavours, and a gap takes the filler of the
-# implant around it.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
-save_stage ldpc_tile_final
-write_verilog [stage_file ldpc_tile_final v]
-
-# Timing on extracted wires, after the database is written because
-# extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_clock_skew > $reports/6_final_skew.rpt
-report_clock_latency > $reports/6_final_latency.rpt
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/6_final_paths.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -digits 1 > $reports/6_final_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $reports/6_final_limits.rpt
