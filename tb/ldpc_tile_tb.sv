@@ -1216,11 +1216,19 @@ module ldpc_tile_tb;
     load_set(SET_NOISY);
     load_set(SET_SATURATE);
     load_set(SET_DR4);
-    frames = '{set_frame(SET_CONVERGE, 0), set_frame(SET_CONVERGE, 1), set_frame(SET_NOISY, 0),
-               set_frame(SET_SATURATE, 1), set_frame(SET_SATURATE, 2), set_frame(SET_DR4, 0)};
+    frames[0] = set_frame(SET_CONVERGE, 0);
+    frames[1] = set_frame(SET_CONVERGE, 1);
+    frames[2] = set_frame(SET_NOISY, 0);
+    frames[3] = set_frame(SET_SATURATE, 1);
+    frames[4] = set_frame(SET_SATURATE, 2);
+    frames[5] = set_frame(SET_DR4, 0);
     start = edge_count + 40;
-    foreach (frames[k])
+    foreach (frames[k]) begin
+      note($sformatf("frame %0d is %s", k, frame_label(frames[k])));
+      if (k > 0 && frames[k] <= frames[k - 1])
+        fail($sformatf("bench: frame %0d of the run repeats library frame %0d", k, frames[k]));
       schedule_frame(frames[k], start + longint'(k) * SPACING);
+    end
     reads_during_traffic(start + 5 * SPACING);
     wait_until(start + 5 * SPACING + FIRST_SWEEP + 20);
     ring_protocol();
