@@ -6,6 +6,7 @@ module ldpc_tile_tb;
   // Interface figures at CNU_COUNT = 4
   localparam int IN_BEATS = 3072;
   localparam int OUT_BEATS = 450;
+  localparam int POSITION_BEATS = 256;
   localparam int SPACING = 15360;
   localparam int LATENCY = 17080;
   localparam int LATENCY_BOUND = 17108;
@@ -1066,33 +1067,52 @@ module ldpc_tile_tb;
     ring_idle();
   endtask
 
-  // Every address back to back, then HAZARD_COUNT once more
-  task automatic read_all_registers(output logic [15:0] hazard_count);
+  // Addresses 0 to last back to back, then HAZARD_COUNT once more
+  task automatic read_registers(input int last, output logic [15:0] hazard_count);
     int ids [0:REG_COUNT];
     packet_t result;
     bit lost;
-    for (int address = 0; address < REG_COUNT; address++)
+    for (int address = 0; address <= last; address++)
       ring_post(make_packet(1'b0, 0, address, 16'h0), ids[address]);
-    ring_post(make_packet(1'b0, 0, REG_HAZARD_COUNT, 16'h0), ids[REG_COUNT]);
-    for (int i = 0; i <= REG_COUNT; i++) begin
+    ring_post(make_packet(1'b0, 0, REG_HAZARD_COUNT, 16'h0), ids[last + 1]);
+    for (int i = 0; i <= last + 1; i++) begin
       ring_wait(ids[i], result, lost);
       if (lost)
-        fail($sformatf("register read of address %0h lost", i % REG_COUNT));
+        fail($sformatf("register read of address %0h lost", (i > last) ? REG_HAZARD_COUNT : i));
     end
     hazard_count = result.data;
   endtask
 
   task automatic check_registers();
     logic [15:0] hazard_count;
-    read_all_registers(hazard_count);
+    read_registers(REG_COUNT - 1, hazard_count);
   endtask
 
-  // End of every run
+  // Until no register has changed for longer than a snapshot can be old
+  task automatic wait_settled();
+    realtime last_change;
+    realtime settled;
+    last_change = (clk_release_time > ring_release_time) ? clk_release_time : ring_release_time;
+    if (ring_control_time > last_change)
+      last_change = ring_control_time;
+    foreach (history[i])
+      if (history[i].time_ns > last_change)
+        last_change = history[i].time_ns;
+    settled = last_change + SNAPSHOT_AGE * ring_period_ns + SNAPSHOT_SLACK_NS;
+    if (settled > $realtime)
+      #((settled - $realtime) * 1ns);
+  endtask
+
+  // End of every run. The closing reads go out during the last output, as
+  // soon as its counter updates are older than any snapshot can be.
   task automatic end_run();
     logic [15:0] hazard_count;
+    wait_until(input_end() + 2);
+    while (in_frame || decode_starts.size() > 0)
+      @(negedge clk);
+    wait_settled();
+    read_registers(REG_LAST_STATUS, hazard_count);
     wait_quiet();
-    wait_ring(SETTLE_RING_CYCLES);
-    read_all_registers(hazard_count);
     if (hazard_count !== 16'h0)
       fail($sformatf("HAZARD_COUNT %0d at the end of the run", hazard_count));
     finish_run();
@@ -1307,13 +1327,29 @@ module ldpc_tile_tb;
 
     // Decoded after an idle gap, then an in_sof straight after its last beat,
     // stray beats and an early in_sof
-    last = start + 3 * SPACING + 2000;
+    last = start + 3 * SPACING + 300;
     schedule_frame(set_frame(SET_WORKLOAD, 3), last);
     schedule_frame(set_frame(SET_WORKLOAD, 0), last + IN_BEATS, -1, -1, 300);
     schedule_burst(last + IN_BEATS + 320, 3, 1'b0);
     schedule_burst(last + IN_BEATS + 340, 100, 1'b1);
     wait_until(last + IN_BEATS + 800);
     counters_now("in_sof straight after a frame, stray beats, early in_sof");
+    end_run();
+  endtask
+
+  // A frame cut by a gap in the cycle in which the loader completes one of its
+  // positions, then a frame at one spacing, which must decode normally. After
+  // an idle input the loader completes positions 0, 1 and 10 six cycles after
+  // their last beat, so the gap lands there for those positions.
+  task automatic test_abort_load();
+    longint start;
+    int position;
+    position = 1;
+    void'($value$plusargs("position=%d", position));
+    load_set(SET_WORKLOAD);
+    start = edge_count + 40;
+    schedule_frame(set_frame(SET_WORKLOAD, 0), start, POSITION_BEATS * (position + 1) + 6);
+    schedule_frame(set_frame(SET_WORKLOAD, 1), start + SPACING);
     end_run();
   endtask
 
@@ -1571,6 +1607,7 @@ module ldpc_tile_tb;
       "reset_clk": test_reset_clk();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
+      "abort_load": test_abort_load();
       default: begin
         fail($sformatf("bench: unknown test %s", test_name));
         finish_run();
