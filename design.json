@@ -63,7 +63,8 @@
       "+test=frames",
       "+test=reset_clk",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=abort_load"
     ]
   },
   "spec": "doc/specification.rst",

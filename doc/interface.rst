@@ -54,6 +54,9 @@ lift index). There is no backpressure: the tile accepts or drops every beat.
   frame and the rejected ``in_sof``) and its beat once in ``BEATS_DROPPED``.
 * An aborted frame uses up a frame number, and the frame spacing counts from
   its ``in_sof``.
+* An abort at any beat leaves the next accepted frame to decode normally,
+  also when the gap falls in the cycle in which the loader writes the last
+  word of a position: that position is not marked loaded and stays free.
 * Beats sampled while ``rst_n`` is low, or at the first three rising edges of
   clk after it rises, are dropped without being counted. From the fourth edge
   on an ``in_sof`` is accepted.

@@ -371,7 +371,9 @@ module ldpc_loader #(
             pos_loaded <= 1'b0;
             pos_loaded_index <= 4'd0;
         end else begin
-            pos_loaded <= word_valid & ld_grant & word_pos_end;
+            // A position whose last word goes in as its frame is aborted
+            // stays free for the next frame.
+            pos_loaded <= word_valid & ld_grant & word_pos_end & !frame_abort;
             pos_loaded_index <= word_pos;
         end
     end
