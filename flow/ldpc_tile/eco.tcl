@@ -43,11 +43,82 @@ report_tns -min -digits 1
 
 set before [net_signatures]
 
-# Repair with the extracted wires of the nets that stay
+# Memory clock lead on extracted wires
+# The clock tree set the memories' lead from estimated wires, which read the
+# register tree at the fast corner about twice as slow as extraction does,
+# so the lead shrinks once the tree is routed. Delay buffers come off the
+# clock end of the chain ahead of the memory tree until hold at every memory
+# input is met with 5 ps to spare, or the chain is gone.
+set clock_net [[$block findBTerm clk] getNet]
+set memory_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+        lappend memory_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+set worst_path [find_timing_paths -path_delay min -to $memory_inputs -group_path_count 1 -endpoint_path_count 1]
+set memory_hold [get_property $worst_path slack]
+puts [format "eco: worst hold at a memory input %.1f ps at the fast corner on extracted wires" $memory_hold]
+
+# The chain from the clock net: each delay buffer drives the next one, the
+# last drives the memory tree's root.
+proc chain_from_clock {} {
+  set chain {}
+  set net $::clock_net
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match memory_clock_delay* [$inst getName]]} {
+        set next $inst
+      }
+    }
+    if {$next eq ""} {
+      return $chain
+    }
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+}
+
+set removed 0
+foreach delay [chain_from_clock] {
+  if {$memory_hold >= 5.0} {
+    break
+  }
+  set input_pin [get_pins [$delay getName]/A]
+  set output_pin [get_pins [$delay getName]/Y]
+  set delay_ps [expr {[get_property $output_pin arrival_min_rise] - [get_property $input_pin arrival_min_rise]}]
+  set output_net [[$delay findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set next [$iterm getInst]
+      $next setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $clock_net
+      $next setDoNotTouch 1
+    }
+  }
+  $delay setDoNotTouch 0
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output_net
+  set memory_hold [expr {$memory_hold + $delay_ps}]
+  incr removed
+}
+puts [format "eco: %d delay buffers taken off, worst memory hold about %.1f ps" $removed $memory_hold]
+
+# Repair with the extracted wires of the nets that stay. Only cells on
+# failing paths change, and no cell is moved or placed again, since a full
+# pass here resized 33,000 cells on wires that were then no longer
+# extracted and lost 65 ps.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_vt_swap
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0 -skip_vt_swap -few_cells -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin 5 -skip_placing_again
 detailed_placement
 check_placement
 
@@ -68,9 +139,39 @@ dict for {name pins} $after {
 puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental
-detailed_route \
-  -output_drc [file join $reports 6_eco_drc.rpt] \
-  -verbose 1
+set drc_report [file join $reports 6_eco_drc.rpt]
+detailed_route -output_drc $drc_report -verbose 1
+
+# A net that the router leaves open or faulty loses its wires and is routed
+# again from its guides, twice at most.
+proc nets_in_report {report} {
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  return [lsort -unique $names]
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set names [nets_in_report $drc_report]
+  if {[llength $names] == 0} {
+    break
+  }
+  puts "eco: routing again [join $names {, }]"
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
 
 # Fill and supplies
 # The rows mix three threshold flavours, and a gap takes the filler of the
