@@ -13,7 +13,16 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# Extracted wires reach the timer only through a SPEF: extraction alone, in
+# a session that read the routed database, left every net without
+# parasitics (STA-9772) and timed the tree 190 ps early.
 set rcx_rules $platform_dir/rcx_patterns.rules
+proc extract_wires {name} {
+  set spef [stage_file $name spef]
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  read_spef $spef
+}
 
 # Pins of every signal net, with their places, so that the nets that the
 # repair touches can be found afterwards
@@ -35,7 +44,7 @@ proc net_signatures {} {
 }
 
 # Timing on extracted wires before the repair
-extract_parasitics -ext_model_file $rcx_rules
+extract_wires 5_2_route
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -44,11 +53,11 @@ report_tns -min -digits 1
 set before [net_signatures]
 
 # Memory clock lead on extracted wires
-# The clock tree set the memories' lead from estimated wires, which read the
-# register tree at the fast corner about twice as slow as extraction does,
-# so the lead shrinks once the tree is routed. Delay buffers come off the
-# clock end of the chain ahead of the memory tree until hold at every memory
-# input is met with 5 ps to spare, or the chain is gone.
+# The clock tree set the memories' lead from estimated wires, and routing
+# moves it (hold at a memory input read -3.4 ps at the fast corner in
+# route 06). Delay buffers come off the clock end of the chain ahead of the
+# memory tree until hold at every memory input is met with 5 ps to spare,
+# or the chain is gone.
 set clock_net [[$block findBTerm clk] getNet]
 set memory_inputs {}
 foreach inst [$block getInsts] {
@@ -112,9 +121,9 @@ foreach delay [chain_from_clock] {
 puts [format "eco: %d delay buffers taken off, worst memory hold about %.1f ps" $removed $memory_hold]
 
 # Repair with the extracted wires of the nets that stay. Only cells on
-# failing paths change, and no cell is moved or placed again, since a full
-# pass here resized 33,000 cells on wires that were then no longer
-# extracted and lost 65 ps.
+# failing paths change, and no cell is moved or placed again: a full pass
+# here resized 33,000 cells and sent 57,000 nets back to the router for
+# 14 ps less gain.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -skip_vt_swap -few_cells -skip_cell_moves -skip_placing_again
@@ -186,7 +195,7 @@ write_verilog [stage_file ldpc_tile_final v]
 
 # Timing on extracted wires, after the database is written because
 # extraction drops the router's patches
-extract_parasitics -ext_model_file $rcx_rules
+extract_wires ldpc_tile_final
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
