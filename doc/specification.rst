@@ -562,7 +562,9 @@ freeze. Data flows west to east:
   clock and reset pins are on the north edge, ``clk`` at its centre.
 
 Every macro keeps R0 or MY, because its pins are M4 stubs on one vertical
-edge. Signals route on M1 to M7; M8 and M9 carry power only. The grid has
+edge. Stacked macros stand 1.08 um apart and the CNU column keeps
+1.08 um from the stacks beside it, because a memory's lowest pin lies 48 nm
+above its edge and would break M4 spacing to an abutting obstruction. Signals route on M1 to M7; M8 and M9 carry power only. The grid has
 M1 and M2 rails and straps on M5 to M9, fed from a regular bump array on M9
 (``scripts/bump_sources.py`` gives the points).
 
@@ -572,7 +574,10 @@ are fed about 50 ps ahead of the registers that launch into them, so the
 macros' 50 ps hold is met by the launching flop's own clock-to-output, with
 the B0 margin, and the 6,824 macro inputs need no hold buffers. The paths
 from registers into macros pay those 50 ps and the paths out of macros gain
-them.
+them. The lead is set on estimated wires when the tree is built,
+and the timing ECO on the routed tile takes delay buffers off the chain
+ahead of the memory tree until hold at every memory input is met on
+extracted wires.
 
 Shift table and code checks
 ---------------------------

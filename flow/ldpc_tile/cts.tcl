@@ -82,10 +82,12 @@ set memory_lead 50.0
 set chain {}
 set lead [memory_lead arrival_min_rise]
 puts [format "cts: memory lead %.1f ps at the fast corner on its own tree" $lead]
+# A chain net must not share its buffer's name: a SPEF node of such a net
+# reads as a pin of the buffer and its parasitics are lost.
 while {$lead > $memory_lead && [llength $chain] < 40} {
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] \
-    memory_clock_delay[llength $chain]]
-  set delay_net [odb::dbNet_create $block memory_clock_delay[llength $chain]]
+    memory_clock_delay_[llength $chain]]
+  set delay_net [odb::dbNet_create $block memory_clock_chain_[llength $chain]]
   set head [expr {[llength $chain] ? [lindex $chain end] : $root}]
   [$head findITerm A] disconnect
   [$head findITerm A] connect $delay_net
