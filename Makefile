@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture check_floorplan cts route eco gds scan_check check_cts final_checks power_sources signoff FORCE
+.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -112,6 +112,17 @@ $(PICTURE): $(LAYOUT_DIR)/7_place.odb flow/lib/picture.tcl
 	  > $(LAYOUT_DIR)/logs/picture.log 2>&1
 
 picture: $(PICTURE)
+
+# Picture of the routed tile, committed as doc/layout.png
+PICTURE_ROUTED := $(LAYOUT_DIR)/$(DESIGN)_routed.png
+
+$(PICTURE_ROUTED): $(LAYOUT_DIR)/5_2_route.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/5_2_route.def PICTURE_PNG=$@ \
+	PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl \
+	  > $(LAYOUT_DIR)/logs/picture_routed.log 2>&1
+
+picture_routed: $(PICTURE_ROUTED)
 
 check_floorplan: $(LAYOUT_DIR)/7_place.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/7_place.def --flow $(FLOW_DIR)

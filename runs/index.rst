@@ -19,6 +19,7 @@ route_03 (6)        global rt.  -553.2     n/a         n/a       n/a       n/a  
 route_04            global rt.  -374.5     -305        +1.7      794 (7)   n/a    155,917       route_04.rst
 route_05            global rt.  -125.4     -132        +7.1      24 (5)    n/a    155,917       route_04.rst
 route_06            ECO         -112.5     -154.1      +6.2      0         0      155,917       route_06.rst
+route_07            ECO         -30.7      -5.7        +10.4     0         0      156,075       route_07.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a    157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
