@@ -33,6 +33,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is held by case analysis in every mode and no logic of the tile reads it"
 
+[[allow]]
+what = "unread_input"
+names = ["in_data[60]", "in_data[61]", "in_data[62]", "in_data[63]"]
+reason = "a beat carries twelve 5-bit LLRs in bits 59:0; bits 63:60 are unused by the interface's definition of the beat"
+
 # Shift mode keeps the functional budgets of every port.
 [[timing.port]]
 name = "in_*"

@@ -123,10 +123,11 @@ puts [format "eco: %d delay buffers taken off, worst memory hold about %.1f ps" 
 # Repair with the extracted wires of the nets that stay. Only cells on
 # failing paths change, and no cell is moved or placed again: a full pass
 # here resized 33,000 cells and sent 57,000 nets back to the router for
-# 14 ps less gain.
+# 14 ps less gain. Threshold swaps stay on, since they touch only those
+# cells; the SLVT share is held to its limit by the project's own check.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -skip_vt_swap -few_cells -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 5 -skip_placing_again
 detailed_placement
 check_placement
