@@ -50,3 +50,18 @@ kept. The lasting cure is in the edge memory: the owner select of 256-bit
 words sits between every requester's register and the input stage, and
 lanes that offer zero unless they request would let the column data be an
 OR of the offers, as the column macros already do for the two pipelines.
+
+ECO variants on the same routed database (4 threads, each from
+``5_2_route``):
+
+================================  ===========  ===========  ===========
+ECO repair                        WNS (ps)     TNS (ns)     nets rerouted
+================================  ===========  ===========  ===========
+failing paths, no threshold swap  -30.7        -5.7         3,907
+failing paths, threshold swaps    -23.0        -4.9         4,230
+all paths, threshold swaps        -21.5        -2.8         56,528
+================================  ===========  ===========  ===========
+
+The ECO now swaps thresholds on failing paths (SLVT stays at 18.6% of the
+cells). The pass over all paths gains 1.5 ps more but sends thirteen times
+as many nets back to the router, so it is not used.
