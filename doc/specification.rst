@@ -14,6 +14,14 @@ This document is the reference for the RTL, the reference model
 (``model/ldpc_model.py``) and the testbench. What is seen at the ports and
 registers is restated for integration in ``doc/interface.rst``.
 
+RTL freeze
+----------
+
+The RTL of revision A0 is frozen at commit ``0dcd585``, and the die and the
+floorplan with it. A later change to ``rtl/`` needs a reason from a sign-off
+report, a review or a failing test, which its commit message and a record in
+``runs/`` name.
+
 Sizing
 ------
 
@@ -539,9 +547,9 @@ derived for them.
 Floorplan and clocking
 ----------------------
 
-The die is 1.5 times as wide as it is high, sized at 60% utilisation of the
-first synthesis's cells and macros (427 by 285 um), and is fixed at RTL
-freeze. Data flows west to east:
+The core is 1.5 times as wide as it is high, sized at 60% utilisation of the
+first synthesis's cells and macros (427.7 by 285.1 um, in a die of 432.0 by
+289.4 um), and is fixed at RTL freeze. Data flows west to east:
 
 * The twelve channel macros stand in two mirrored stacks on the west edge,
   with the input pins and the packer at mid-height between them.
