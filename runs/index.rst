@@ -22,6 +22,7 @@ route_06            ECO         -112.5     -154.1      +6.2      0         0    
 route_07            ECO         -30.7      -5.7        +10.4     0         0      156,075       route_07.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a    157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
+signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)  156,075       signoff_02.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -31,3 +32,4 @@ signoff_01          sign-off    open       open        open      open      open 
 (5) 313 edges over the adjusted capacity, none short of free tracks.
 (6) An RTL change that was not kept.
 (7) Gcell edges over the adjusted capacity, one of them short of free tracks.
+(8) Router violations in the layout flow; the sign-off DRC had not ended.
