@@ -19,9 +19,13 @@ repair_timing -setup -max_passes 3
 detailed_placement
 
 # Legalization moves cells off their planned spots, which breaks a few
-# slews again.
+# slews again. The first repair stops after three passes with the lanes'
+# paths into the edge memory's input stage 42 ps short, and legalization
+# left them at -47.8 ps (route 07). A second repair on the legal placement,
+# with its slews mended, takes them to within a few picoseconds.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
