@@ -33,10 +33,15 @@ puts "cts: [llength $memory_pins] memory clock pins taken off the tree"
 # Register trees
 # The clock path slew limit is 90 ps at the slow corner. The tree aims at
 # 75 ps on the register pins, which keeps them near 60 ps at the typical
-# corner as well.
+# corner as well. Routed, the tree's nets between levels came out 1.4 to
+# 1.7 times as long as the builder's estimate, around the memories, and 22
+# clock pins reached up to 137 ps at SS (route 08); the late edges also made
+# pipeline B's gated lanes launch 109 ps after the edge memory's input stage
+# captured. Holding every stretch of the tree to 80 um leaves room for those
+# detours.
 set tree_options {-root_buf BUFx16f_ASAP7_75t_L
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  -max_slew 75 -max_skew 25}
+  -max_slew 75 -max_skew 25 -distance_between_buffers 80}
 clock_tree_synthesis {*}$tree_options
 
 # Memory tree, rooted beside the clock pin
