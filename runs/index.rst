@@ -20,6 +20,8 @@ route_04            global rt.  -374.5     -305        +1.7      794 (7)   n/a  
 route_05            global rt.  -125.4     -132        +7.1      24 (5)    n/a    155,917       route_04.rst
 route_06            ECO         -112.5     -154.1      +6.2      0         0      155,917       route_06.rst
 route_07            ECO         -30.7      -5.7        +10.4     0         0      156,075       route_07.rst
+place_04            placement   -8.5       -0.011      n/a       n/a       n/a    156,075       route_08.rst
+route_08            ECO         -7.3       -0.14       +10.7     0 (9)     0      156,075       route_08.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a    157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)  156,075       signoff_02.rst
@@ -33,3 +35,4 @@ signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)
 (6) An RTL change that was not kept.
 (7) Gcell edges over the adjusted capacity, one of them short of free tracks.
 (8) Router violations in the layout flow; the sign-off DRC had not ended.
+(9) 485 gcell edges over the adjusted capacity at global route, all with free tracks.
