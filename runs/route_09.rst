@@ -76,14 +76,33 @@ from early-clocked registers. The hold repair places its buffers at the
 endpoint's side of that merge. The ten worst paths after the ECO miss by
 3.5 to 1.6 ps, all into the edge memory's input stage.
 
-ECO trial
----------
+ECO trials
+----------
 
-On the routed database of this run (8 threads), the setup repair of the ECO
-aimed at 10 ps past zero instead of 0, since the nets that it touches are
-routed again afterwards. The repair stopped 2.0 ps short of its aim (about
-+8 ps), the hold repair after it inserted 6,438 buffers, and after routing
-setup read -6.2 ps, TNS -0.037 ns, hold +6.9 ps. In the committed flow the
-setup repair stops at -1.7 ps and the hold repair inserts 6,410 buffers
-before the -3.5 ps after routing, so the hold repair and the new wires take
-the margin away. Not kept.
+Each trial started from the routed database of this run (``5_2_route``) and
+changed only the ECO stage. None is in the committed flow.
+
+===================================================  ========  ========  ========  ==================
+trial                                                WNS (ps)  TNS (ns)  hold      clock pins over 90
+===================================================  ========  ========  ========  ==================
+ECO as committed (8 threads)                         -3.5      -0.057    +6.9      2
+setup repair aimed 10 ps past zero (8 threads)       -6.2      -0.037    +6.9      n/a
+a second setup repair after the hold repair          -3.5      -0.057    +6.9      2
+(4 threads)
+clock gates whose clock net reaches 85 ps at SS      -3.7      -0.057    +6.9      0
+take the next drive strength (4 threads)
+===================================================  ========  ========  ========  ==================
+
+With the setup repair aimed 10 ps past zero, the repair stopped 2.0 ps
+short of its aim (about +8 ps), the hold repair after it inserted 6,438
+buffers, and after routing setup read -6.2 ps. In the committed flow the
+setup repair stops at -1.7 ps on the wires of the routed nets and the
+estimates of the changed ones, the hold repair inserts 6,410 buffers and
+leaves setup at -1.7 ps (the second setup repair found 3 endpoints at that
+figure and changed nothing), and the 11,693 nets routed again bring it to
+-3.5 ps.
+
+The clock gate trial upsized two gates from ICGx1 to ICGx2: pipeline B's
+lane 14, register 2, group 4 (91.2 ps on its clock net) and pipeline A's
+lane 1, register 0, group 6 (85.3 ps). The layout timer then reports no pin
+over its slew limit. It is the candidate for the transition ECO.
