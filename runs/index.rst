@@ -26,6 +26,7 @@ route_09            ECO         -3.5       -0.057      +6.9      0 (10)    0    
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a    157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)  156,075       signoff_02.rst
+signoff_03          sign-off    -10.6      -0.138      +9.9      n/a       36 (11) 156,075      signoff_03.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -38,3 +39,4 @@ signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)
 (8) Router violations in the layout flow; the sign-off DRC had not ended.
 (9) 485 gcell edges over the adjusted capacity at global route, all with free tracks.
 (10) 143 gcell edges over the adjusted capacity at global route, 116 after its repair, all with free tracks.
+(11) DRC markers in 256 of 1,276 windows, all inside the memories' abstract; the run was stopped before its last checks.
