@@ -37,7 +37,12 @@ Verdicts
    PASS  power        4 of 4 items passed, 18197 s
    PASS  macros       11 of 11 items passed, 18200 s
 
-Not judged when the run was stopped: clocks, ir, routing, sdc, constrained, exceptions, levels, goals, faults and record; their rows stay in ``signoff/pending``. The landing check's early run judged sdc, constrained and exceptions on the placed tile (PASS). The pending list was edited
+Not judged when the run was stopped: clocks, ir, routing, sdc,
+constrained, exceptions, levels, goals, faults and record. The rows of
+clocks, ir, goals and record stay in ``signoff/pending``; the others have no
+row, since nothing has been seen to fail there. The landing check's early
+run judged sdc, constrained and exceptions on the placed tile (PASS).
+The pending list was edited
 during the run, so the verdict lines above still quote the reasons of the
 rows as they stood at its start, and ask for the rows of ``parasitics`` and
 ``corners`` to go; they are gone now.
