@@ -42,6 +42,8 @@ constrained, exceptions, levels, goals, faults and record. The rows of
 clocks, ir, goals and record stay in ``signoff/pending``; the others have no
 row, since nothing has been seen to fail there. The landing check's early
 run judged sdc, constrained and exceptions on the placed tile (PASS).
+A separate ``signoff run --only routing`` on the same layout, limited to
+25 minutes, ended at that limit without a verdict.
 The pending list was edited
 during the run, so the verdict lines above still quote the reasons of the
 rows as they stood at its start, and ask for the rows of ``parasitics`` and
