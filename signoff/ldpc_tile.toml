@@ -1,5 +1,9 @@
 include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml"]
 design = "design.json"
+# The routed tile has about 260,000 cells and 270,000 nets: the router's
+# checker alone ran past its stock time-out on it, so every tool's time-out
+# is four times the stock one.
+patience = 4
 
 [files]
 synth = "build/synth/ldpc_tile.v"
