@@ -266,6 +266,14 @@ foreach net [lsort -unique $old_inputs] {
   }
 }
 
+# Input port buffers
+# Every input that switches drives one buffer beside its pin, and the
+# buffer drives the tile's logic: six in_data ports drove an AND2 of the
+# input packer with nothing between (sign-off 03). They go in once the
+# chains have taken the scan inputs. Clock ports, and the ports under case
+# analysis (scan_en, test_mode), are left out by the command.
+buffer_ports -inputs
+
 # Scan enable tree
 # repair_design leaves the nets of ports under case analysis alone unless
 # told, and scan_en is one in the functional constraints.
