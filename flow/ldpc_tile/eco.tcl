@@ -43,8 +43,24 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Constraints on extracted wires
+# Port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timer when it is read. Read on the bare
+# database above, it picked that register from a tree without wires, and
+# routed, the in_packer registers that capture in_valid were clocked 59 ps
+# ahead of it: hold repair then strung up to ten buffers on in_valid and
+# scan_in[0], and those paths missed setup at SS by 10.6 and 8.2 ps in
+# sign-off while this timer passed them (sign-off 03). Sign-off reads the
+# SDC after the SPEF, and so does this stage.
+proc read_constraints {} {
+  read_sdc $::func_sdc
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+}
+
 # Timing on extracted wires before the repair
 extract_wires 5_2_route
+read_constraints
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
@@ -129,31 +145,100 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin 5 -skip_placing_again
+
+# Clock gates that drive their subtree's root alone: a gate whose output net
+# reaches 85 ps at any pin at SS on extracted wires takes the next drive
+# strength of its family, so that the routed edge stays within the 90 ps of
+# clock paths.
+proc pin_slew {pin} {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value > $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set stronger {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $stronger $master]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] == 0} {
+      puts "eco: no timing pin for $pin_name"
+      continue
+    }
+    set slew [pin_slew $pin]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > 85.0} {
+    set name [$inst getName]
+    $inst setDoNotTouch 0
+    replace_cell $name [dict get $stronger $master]
+    puts [format "eco: %s from %s to %s, %.1f ps on its clock net" $name $master [dict get $stronger $master] $worst]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock gates upsized"
 detailed_placement
 check_placement
 
 # Nets whose pins were added, removed, moved or resized lose their wires and
 # are routed again, with their neighbours' wires kept.
-set after [net_signatures]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+proc route_changed_nets {before} {
+  set block [ord::get_db_block]
+  set after [net_signatures]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
     }
-    incr rerouted
+  }
+  puts "eco: $rerouted nets to route again"
+
+  global_route -end_incremental
+  set drc_report [file join $::reports 6_eco_drc.rpt]
+  detailed_route -output_drc $drc_report -verbose 1
+
+  # A net that the router leaves open or faulty loses its wires and is
+  # routed again from its guides, twice at most.
+  for {set round 0} {$round < 2} {incr round} {
+    set names [nets_in_report $drc_report]
+    if {[llength $names] == 0} {
+      break
+    }
+    puts "eco: routing again [join $names {, }]"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $drc_report -verbose 1
   }
 }
-puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental
-set drc_report [file join $reports 6_eco_drc.rpt]
-detailed_route -output_drc $drc_report -verbose 1
-
-# A net that the router leaves open or faulty loses its wires and is routed
-# again from its guides, twice at most.
 proc nets_in_report {report} {
   set handle [open $report]
   set text [read $handle]
@@ -165,22 +250,29 @@ proc nets_in_report {report} {
   return [lsort -unique $names]
 }
 
-for {set round 0} {$round < 2} {incr round} {
-  set names [nets_in_report $drc_report]
-  if {[llength $names] == 0} {
-    break
-  }
-  puts "eco: routing again [join $names {, }]"
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $drc_report -verbose 1
+route_changed_nets $before
+
+# Transition and load after routing
+# Routed nets can come out longer than the global routes that the repair
+# above saw: after one round, a net of the edge memory reached 134 ps at SS
+# at an input, against 120 ps (route 10). A second round on extracted wires
+# mends the pins that are over their limits, under the same rules: only
+# those nets and the cells on them change, and they are routed again.
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  return [regexp -all {VIOLATED} $text]
+}
+extract_wires 6_eco_routed
+read_constraints
+set violations [limit_violations]
+puts "eco: $violations pins over their slew or capacitance limit after routing"
+if {$violations > 0} {
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  check_placement
+  route_changed_nets $before
 }
 
 # Fill and supplies
@@ -197,6 +289,7 @@ write_verilog [stage_file ldpc_tile_final v]
 # Timing on extracted wires, after the database is written because
 # extraction drops the router's patches
 extract_wires ldpc_tile_final
+read_constraints
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -43,6 +43,14 @@ if {[catch {global_route -congestion_report_file $congestion} message]} {
 }
 
 # Repair on global routes
+# The SDC is read again once the tree's wires are estimated from the global
+# routes, so that port budgets count from the register nearest the mean
+# clock arrival of the routed tree (see eco.tcl), and the wires are
+# estimated again after it, since its port loads come after them.
+estimate_parasitics -global_routing
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
