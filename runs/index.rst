@@ -28,6 +28,7 @@ rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a  
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)  156,075       signoff_02.rst
 signoff_03          sign-off    -10.6      -0.138      +9.9      n/a       36 (11) 156,075      signoff_03.rst
+signoff_04          sign-off    -6.45      -0.146      +10.2     n/a       36 (13) 156,075      signoff_04.rst
 ==================  ==========  =========  ==========  ========  ========  =====  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -42,3 +43,4 @@ signoff_03          sign-off    -10.6      -0.138      +9.9      n/a       36 (1
 (10) 143 gcell edges over the adjusted capacity at global route, 116 after its repair, all with free tracks.
 (11) DRC markers in 256 of 1,276 windows, all inside the memories' abstract; the run was stopped before its last checks.
 (12) 108 gcell edges over the adjusted capacity at global route, 102 after its repair, all with free tracks.
+(13) The same markers as signoff_03, inside the memories' abstract; the checks were judged in five runs, and some were stopped first.
