@@ -45,7 +45,7 @@ check           verdict  run   figure or cause
 lock            PASS     1     (N/A in the clean clone, which has no lock beside it)
 design          PASS     1, 2
 size            PASS     1
-bench           PASS     1, 2  runs took 67 s together (1), 60 s in the landing check; limit 40 s
+bench           PASS     1, 2  runs took 67 s together in runs 1, 2 and 4; limit 40 s
 structure       PASS     1
 coverage        PASS     1, 2  lines and branches at least 90%
 equiv           PASS     1
