@@ -24,6 +24,7 @@ place_04            placement   -8.5       -0.011      n/a       n/a       n/a  
 route_08            ECO         -7.3       -0.14       +10.7     0 (9)     0      156,075       route_08.rst
 route_09            ECO         -3.5       -0.057      +6.9      0 (10)    0      156,075       route_09.rst
 route_10            ECO         -3.5       -0.044      +10.2     0 (12)    0      156,075       route_10.rst
+route_11 (14)       ECO         -3.5       -0.014      +10.2     0 (12)    0      156,075       route_11.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a    157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open   156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)  156,075       signoff_02.rst
@@ -44,3 +45,4 @@ signoff_04          sign-off    -6.45      -0.146      +10.2     n/a       36 (1
 (11) DRC markers in 256 of 1,276 windows, all inside the memories' abstract; the run was stopped before its last checks.
 (12) 108 gcell edges over the adjusted capacity at global route, 102 after its repair, all with free tracks.
 (13) The same markers as signoff_03, inside the memories' abstract; the checks were judged in five runs, and some were stopped first.
+(14) Four ECO trials on the routing of route 10, none kept; the figures of the best (trial a).
