@@ -37,8 +37,12 @@ if top is None:
 
 # Cell layouts
 # The LEF views of the cells that a GDS provides are emptied and filled from
-# it. The memories have no GDS in the kit and keep their LEF view (outline
-# and pins).
+# it. The memories have no GDS in the kit: they stay in the GDS as empty
+# cells at their places, as the stock flow leaves them, and sign-off reads
+# them as black boxes from their LEF views. Their abstract's shapes are not
+# a layout: its 24 nm pins stand 24 nm from its own M4 supply stripes, which
+# a deck reads as spacing and width faults inside the memory.
+MEMORIES = ("fakeram7_64x256", "fakeram_256x64")
 gds_files = sorted((platform / "gds").glob("asap7sc7p5t_28_*.gds"))
 if not gds_files:
     sys.exit(f"gds_merge: no cell GDS in {platform / 'gds'}")
@@ -53,6 +57,8 @@ for index in top.called_cells():
     used.add(layout.cell(index).name)
 for name in used & provided:
     layout.cell(name).clear()
+for name in used & set(MEMORIES):
+    layout.cell(name).clear()
 for gds in gds_files:
     layout.read(str(gds))
 
@@ -61,11 +67,15 @@ merged = db.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(design).copy_tree(layout.cell(design))
 
-empty = sorted(cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name != design)
+empty = sorted(cell.name for cell in merged.each_cell()
+               if cell.is_empty() and cell.name != design and cell.name not in MEMORIES)
 if empty:
     sys.exit(f"gds_merge: cells without layout: {' '.join(empty[:10])}")
 lef_only = sorted(name for name in used - provided if not name.startswith("VIA") and "_VIA" not in name)
-print(f"gds_merge: {len(used & provided)} cells from GDS, LEF views kept for {' '.join(lef_only) or 'none'}")
+unknown = sorted(set(lef_only) - set(MEMORIES))
+if unknown:
+    sys.exit(f"gds_merge: cells with neither GDS nor a memory's place: {' '.join(unknown[:10])}")
+print(f"gds_merge: {len(used & provided)} cells from GDS, memories as empty cells: {' '.join(lef_only) or 'none'}")
 
 merged.write(gds_file)
 print(f"gds_merge: wrote {gds_file}")
