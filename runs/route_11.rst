@@ -31,24 +31,24 @@ own inputs and 52 to 72 ps of hold on the paths that it starts.
 Trials
 ------
 
-====  ===========================================================  ========  ===========  =======
-trial change in the ECO                                            setup     TNS (ns)     hold
-====  ===========================================================  ========  ===========  =======
-ref   route 10 (``runs/route_10.rst``)                             -3.5      -0.044       +10.2
-a     setup margin 10 ps in the repair, and a second setup and     -3.5      -0.014       +10.2
-      hold round after routing whenever setup is under 5 ps
-b     registers that launch failing paths take their clock from    -13.6     -0.099       +10.2
-      the input net of their leaf buffer (one buffer earlier)
-      where their input slack is over twice that buffer's delay
-      plus 20 ps and their hold slack over its delay plus 10 ps:
-      3 moved
-c     as b, with hold slack down to the buffer's delay less 30 ps  -9.8      -0.095       +10.2
-      (the hold repair mends the rest): 17 moved
-d     slow leaf buffers (over 45 ps) ahead of registers that       -5.7      -0.061       +10.2
-      launch failing paths take the next size where every
-      register on them has 60 ps of setup at its inputs: 10
-      BUFx4 to BUFx6f
-====  ===========================================================  ========  ===========  =======
+=====  ===========================================================  ========  ===========  =======
+trial  change in the ECO                                            setup     TNS (ns)     hold
+=====  ===========================================================  ========  ===========  =======
+ref    route 10 (``runs/route_10.rst``)                             -3.5      -0.044       +10.2
+a      setup margin 10 ps in the repair, and a second setup and     -3.5      -0.014       +10.2
+       hold round after routing whenever setup is under 5 ps
+b      registers that launch failing paths take their clock from    -13.6     -0.099       +10.2
+       the input net of their leaf buffer (one buffer earlier)
+       where their input slack is over twice that buffer's delay
+       plus 20 ps and their hold slack over its delay plus 10 ps:
+       3 moved
+c      as b, with hold slack down to the buffer's delay less 30 ps  -9.8      -0.095       +10.2
+       (the hold repair mends the rest): 17 moved
+d      slow leaf buffers (over 45 ps) ahead of registers that       -5.7      -0.061       +10.2
+       launch failing paths take the next size where every
+       register on them has 60 ps of setup at its inputs: 10
+       BUFx4 to BUFx6f
+=====  ===========================================================  ========  ===========  =======
 
 * a: the repair reached -3.4 ps before the second round and could not pass
   the loader's paths with the cells it may change; the second round took
