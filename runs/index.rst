@@ -47,4 +47,4 @@ signoff_05          sign-off    -6.45      -0.146      +10.2     n/a       0 (15
 (12) 108 gcell edges over the adjusted capacity at global route, 102 after its repair, all with free tracks.
 (13) The same markers as signoff_03, inside the memories' abstract; the checks were judged in five runs, and some were stopped first.
 (14) Four ECO trials on the routing of route 10, none kept; the figures of the best (trial a).
-(15) No failing rule with the memories streamed as empty cells (run 2 of the record); the whole run read the earlier GDS with their abstract and found the 36 markers of signoff_03 inside it. The whole run was stopped before routing, IR, clocks, goals and record ended.
+(15) No failing rule with the memories streamed as empty cells (run 2 of the record); the whole run read the earlier GDS with their abstract and found the 36 markers of signoff_03 inside it. The whole run was stopped before IR, clocks, goals and record ended; routing passed in a side run.
