@@ -59,7 +59,7 @@ the N/A lines for rebuilt and frozen are left out of the excerpt.
    PASS  power        4 of 4 items passed, 15944 s
            note: activity comes from a run without cell delays, so glitch power is left out
 
-Run 1 was stopped at 5 h 05 min, at the session's landing limit, while a
+Run 1 was stopped at 5 h 16 min, at the session's landing limit, while a
 timing session of the shift mode (``audit.tcl``) still ran. Not judged by
 then: clocks, ir, goals, record, routing, macros, grid, sdc, constrained,
 exceptions, levels and faults. Of these, grid passed in run 3 and macros
