@@ -151,7 +151,7 @@ $(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
 
 eco: $(LAYOUT_DIR)/ldpc_tile_final.odb
 
-$(LAYOUT_DIR)/ldpc_tile_final.gds: $(LAYOUT_DIR)/ldpc_tile_final.odb $(FLOW_DIR)/gds_merge.py
+$(LAYOUT_DIR)/ldpc_tile_final.gds: $(LAYOUT_DIR)/ldpc_tile_final.odb $(FLOW_DIR)/gds_merge.py design.json
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py $(LAYOUT_DIR)/ldpc_tile_final.def $@
 
 gds: $(LAYOUT_DIR)/ldpc_tile_final.gds

@@ -3,6 +3,7 @@
     $PYTHON_EXE flow/ldpc_tile/gds_merge.py build/layout/ldpc_tile_final.def build/layout/ldpc_tile_final.gds
 """
 
+import json
 import os
 import sys
 from pathlib import Path
@@ -12,6 +13,9 @@ import klayout.db as db
 platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 def_file, gds_file = sys.argv[1:3]
 design = "ldpc_tile"
+
+# The kit's memories that the design places, as design.json lists them
+MEMORIES = tuple(json.loads((Path(__file__).resolve().parents[2] / "design.json").read_text())["macros"])
 
 # LEF paths are given whole, because the technology file counts its own
 # from the folder of the DEF and would lose the vias without an error.
@@ -24,9 +28,7 @@ options.lefdef_config.lef_files = [str(lef_dir / name) for name in [
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram7_64x256.lef",
-    "fakeram_256x64.lef",
-]]
+]] + [str(lef_dir / f"{name}.lef") for name in MEMORIES]
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = db.Layout()
@@ -42,7 +44,6 @@ if top is None:
 # them as black boxes from their LEF views. Their abstract's shapes are not
 # a layout: its 24 nm pins stand 24 nm from its own M4 supply stripes, which
 # a deck reads as spacing and width faults inside the memory.
-MEMORIES = ("fakeram7_64x256", "fakeram_256x64")
 gds_files = sorted((platform / "gds").glob("asap7sc7p5t_28_*.gds"))
 if not gds_files:
     sys.exit(f"gds_merge: no cell GDS in {platform / 'gds'}")
@@ -55,9 +56,7 @@ for gds in gds_files:
 used = set()
 for index in top.called_cells():
     used.add(layout.cell(index).name)
-for name in used & provided:
-    layout.cell(name).clear()
-for name in used & set(MEMORIES):
+for name in used & (provided | set(MEMORIES)):
     layout.cell(name).clear()
 for gds in gds_files:
     layout.read(str(gds))
