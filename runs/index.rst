@@ -31,6 +31,7 @@ signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)
 signoff_03          sign-off    -10.6      -0.138      +9.9      n/a       36 (11)  156,075       signoff_03.rst
 signoff_04          sign-off    -6.45      -0.146      +10.2     n/a       36 (13)  156,075       signoff_04.rst
 signoff_05          sign-off    -6.45      -0.146      +10.2     n/a       0 (15)   156,075       signoff_05.rst
+signoff_06 (16)     sign-off    -6.45      -0.146      +10.2     n/a       0        156,075       signoff_06.rst
 ==================  ==========  =========  ==========  ========  ========  =======  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -48,3 +49,4 @@ signoff_05          sign-off    -6.45      -0.146      +10.2     n/a       0 (15
 (13) The same markers as signoff_03, inside the memories' abstract; the checks were judged in five runs, and some were stopped first.
 (14) Four ECO trials on the routing of route 10, none kept; the figures of the best (trial a).
 (15) No failing rule with the memories streamed as empty cells (run 2 of the record); the whole run read the earlier GDS with their abstract and found the 36 markers of signoff_03 inside it. The whole run was stopped before IR, clocks, goals and record ended; routing passed in a side run.
+(16) The whole run again, started first; stopped at the landing limit before clocks, IR, routing, macros and record, since its heavy sessions run one at a time. Its unfinished IR analysis read a VDD drop of 5.01% against 3%.
