@@ -49,4 +49,4 @@ signoff_06 (16)     sign-off    -6.45      -0.146      +10.2     n/a       0    
 (13) The same markers as signoff_03, inside the memories' abstract; the checks were judged in five runs, and some were stopped first.
 (14) Four ECO trials on the routing of route 10, none kept; the figures of the best (trial a).
 (15) No failing rule with the memories streamed as empty cells (run 2 of the record); the whole run read the earlier GDS with their abstract and found the 36 markers of signoff_03 inside it. The whole run was stopped before IR, clocks, goals and record ended; routing passed in a side run.
-(16) The whole run again, started first; stopped at the landing limit before clocks, IR, routing, macros and record, since its heavy sessions run one at a time. Its unfinished IR analysis read a VDD drop of 5.01% against 3%.
+(16) The whole run again, started first; stopped at the landing limit before clocks, routing and record, since its heavy sessions run one at a time. IR drop is open: VDD 5.01% and VSS 4.57% against 3%.

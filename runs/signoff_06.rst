@@ -14,9 +14,9 @@ Runs
 run  command                                             what it judged
 ===  ==================================================  ==========================================
 1    ``signoff run signoff/ldpc_tile.toml -j 6``          the whole run; stopped at the landing
-     ``--record --out build/signoff/full``                limit (see below)
+     ``--record --out build/signoff/full``                limit after 5 h 21 min (see below)
 2    ``--only clocks,ir -j 2``                            started beside run 1 to judge clocks and
-     ``--out build/signoff/side_ci``                      IR early; stopped after 4 h 25 min in
+     ``--out build/signoff/side_ci``                      IR early; stopped after 4 h 26 min in
                                                           its first audit session, with nothing
                                                           judged, since it could not end in time
 3    ``--only bench,goals -j 2``                          bench PASS, goals OPEN (1 of 3)
@@ -57,6 +57,11 @@ notes are shortened.
            fail setup/func/SS: -0.00645 ns (at least 0), u_in_packer.u_loader.write_word[0]$_SDFFE_PP0P_/QN
                 to u_edge_mem.macro_wdata_q[3967]$_DFF_P_/D; 70 of 99686 endpoints miss, by 0.1459 ns in all
    PASS  corners      11 of 11 items passed, 14394 s
+   PASS  macros       11 of 11 items passed, 18571 s
+   OPEN  ir           0 of 2 items passed, 19234 s
+           fail drop/VDD: 5.0116 % (at most 3), 35.1 mV at u_edge_mem.g_state_a[6].u_ram.u_macro (249.632, 266.208)
+           fail drop/VSS: 4.5684 % (at most 3), 32 mV at u_edge_mem.g_state_b[1].u_ram.u_macro (232.838, 22.944)
+           note: static, with ideal supplies: VDD at the 540 points of power.sources; VSS at the 540 points of power.sources
 
 Run 3 judged the goals with its own bench run:
 
@@ -78,40 +83,37 @@ What the runs found
   select is still the only setup miss (``runs/route_11.rst``).
 * drc: with the memories as black boxes, the whole run finds no failing
   rule in its 256 windows, as run 2 of sign-off 05 did.
-* IR drop: the check had not ended when run 1 was stopped. Its VDD
-  analysis had ended (the VSS one had not started), and its log reads a
-  worst drop of 35.1 mV, 5.01% of 0.70 V, at 0.373 W, with an average of
-  6.4 mV. The analysis's voltage table puts the worst points on the supply
-  pins of the state memories ``g_state_a[4]`` to ``g_state_a[7]`` along the
-  north edge (y = 266 um), on ``g_state_b[2]`` at the south edge and on the
-  top cell row near x = 215 um. This is read from the analysis's own files;
-  the ir check itself did not judge it, and its limit is 3%. The grid then
-  needs more metal or more vias above the north row of memories, which is a
-  floorplan and layout change.
+* IR drop (OPEN, in the excerpt above): 5.01% on VDD and 4.57% on VSS against 3%, at
+  0.373 W, with averages of 6.4 and 5.9 mV. The worst points are the
+  supply pins of the state memories along the north edge
+  (``g_state_a[4]`` to ``g_state_a[7]``, y = 266 um) for VDD and along
+  the south edge (``g_state_b[1]``, ``g_state_b[2]``) for VSS, and the top
+  cell row near x = 215 um. The grid needs more metal or more vias above
+  those memory rows, which is a layout change.
 * bench: 104 s for the eight runs in run 1, 94 s in run 3, against 40 s.
 
 Not judged, and why
 -------------------
 
-Run 1 was stopped at 5 h 25 min, at the session's landing limit, while the
-audit session of mode shift at SS ran. Its heavy OpenROAD sessions (six
+Run 1 was stopped at 5 h 21 min, at the session's landing limit, just
+after its IR check ended. Its heavy OpenROAD sessions (six
 timing sessions, two audits, the IR analysis of each supply, the routing
 check's tiles and the macro check) run one at a time, whatever ``-j`` says
 and however much memory is free: with run 2 stopped and 22 GB free, still
 one ran. So a whole run of this layout takes longer than a session's
 landing limit even when it starts first.
 
-Not judged in run 1 by then: clocks, ir, routing, macros, sdc, constrained,
+Not judged in run 1 by then: clocks, routing, sdc, constrained,
 exceptions, goals, levels, faults and record. Of these, on the same
-layout: routing and macros passed in the side runs of sign-off 05; sdc,
-constrained and exceptions passed in sign-off 04's landing check; goals
-were judged in run 3. Clock transition and port skew (clocks), IR drop
-and the record have not been judged on a routed layout; their rows stay in
-``signoff/pending``, and ``runs/signoff.csv`` does not exist.
+layout: routing passed in a side run of sign-off 05; sdc, constrained and
+exceptions passed in sign-off 04's landing check; goals were judged in
+run 3. Clock transition and port skew (clocks) and the record have not
+been judged on a routed layout; their rows stay in ``signoff/pending``,
+and ``runs/signoff.csv`` does not exist.
 
 Open items after this record
 ----------------------------
 
-``signoff/pending`` keeps its rows. The IR row now gives the VDD figure
+``signoff/pending`` keeps its rows. The IR row now gives the figures
 above; the record row, taken out at the start of this session on the
 expectation that run 1 would write the record, is back.
