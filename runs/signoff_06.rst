@@ -4,8 +4,9 @@ Sign-off 06: the whole run on the route 10 layout again, started first
 Layout: ``runs/route_10.rst`` (flow of commit ``3396557``, RTL frozen at
 ``0dcd585``), the database of sign-off 05 on the same machine, with its GDS
 written again by ``make gds`` from commit ``a615c87`` (memories streamed as
-empty cells). The whole run was started in the session's first quarter
-hour and was the only heavy job for most of it.
+empty cells). The whole run was first started without ``--record`` and
+stopped after 7 min so that it could write the record; run 1 below is
+the restart, and the only heavy job beside it was run 2.
 
 Runs
 ----
@@ -79,17 +80,19 @@ figures as the CNU_COUNT = 6 ones; the spread goal passes.
 What the runs found
 -------------------
 
-* slack: the figures of sign-off 04 and 05 to the picosecond. The loader's
-  select is still the only setup miss (``runs/route_11.rst``).
+* slack: the figures of sign-off 04 and 05 to the picosecond, hold
+  +10.2 ps at func FF (``hold.rpt``). The loader's select is still the
+  only setup miss (``runs/route_11.rst``).
 * drc: with the memories as black boxes, the whole run finds no failing
   rule in its 256 windows, as run 2 of sign-off 05 did.
-* IR drop (OPEN, in the excerpt above): 5.01% on VDD and 4.57% on VSS against 3%, at
-  0.373 W, with averages of 6.4 and 5.9 mV. The worst points are the
-  supply pins of the state memories along the north edge
-  (``g_state_a[4]`` to ``g_state_a[7]``, y = 266 um) for VDD and along
-  the south edge (``g_state_b[1]``, ``g_state_b[2]``) for VSS, and the top
-  cell row near x = 215 um. The grid needs more metal or more vias above
-  those memory rows, which is a layout change.
+* IR drop (OPEN, in the excerpt above): 5.01% on VDD and 4.57% on VSS
+  against 3%, at 0.373 W, with averages of 6.4 and 5.9 mV (the analysis
+  logs). The check names the worst points: ``g_state_a[6]`` on the north
+  edge for VDD and ``g_state_b[1]`` on the south edge for VSS. The VDD
+  analysis's voltage table also puts ``g_state_a[4]``, ``[5]`` and ``[7]``,
+  ``g_state_b[2]`` and the top cell row near x = 215 um below 3%; the VSS
+  table was not read. The grid needs more metal or more vias above those
+  memory rows, which is a layout change.
 * bench: 104 s for the eight runs in run 1, 94 s in run 3, against 40 s.
 
 Not judged, and why
@@ -97,7 +100,7 @@ Not judged, and why
 
 Run 1 was stopped at 5 h 21 min, at the session's landing limit, just
 after its IR check ended. Its heavy OpenROAD sessions (six
-timing sessions, two audits, the IR analysis of each supply, the routing
+timing sessions, audit sessions of about an hour, the IR analysis of each supply, the routing
 check's tiles and the macro check) run one at a time, whatever ``-j`` says
 and however much memory is free: with run 2 stopped and 22 GB free, still
 one ran. So a whole run of this layout takes longer than a session's
