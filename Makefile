@@ -145,7 +145,7 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 
 # Timing ECO on the routed tile, fill and the final database
 $(LAYOUT_DIR)/ldpc_tile_final.sha: $(LAYOUT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(LAYOUT_DIR)/5_2_route.sha)
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/top_straps.tcl $(LAYOUT_DIR)/5_2_route.sha)
 $(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
 	$(call layout_stage,ldpc_tile_final,eco)
 
@@ -175,8 +175,8 @@ final_checks: $(LAYOUT_DIR)/ldpc_tile_final.odb
 
 # Supply feed points of the bump array for the sign-off IR analysis,
 # generated from the power grid and committed
-power_sources: $(LAYOUT_DIR)/6_pdn.odb
-	python3 scripts/bump_sources.py $(LAYOUT_DIR)/6_pdn.def -o signoff/$(DESIGN).power.toml
+power_sources: $(LAYOUT_DIR)/ldpc_tile_final.odb
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/ldpc_tile_final.def -o signoff/$(DESIGN).power.toml
 
 # Whole sign-off from a clean checkout: the layout to GDS, the sign-off
 # command and the project's own checks on the final layout

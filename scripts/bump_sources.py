@@ -3,14 +3,15 @@
 
     scripts/bump_sources.py build/layout/ldpc_tile_final.def -o build/layout/bump_sources.toml
 
-The bumps of each rail stand on every second M9 strap of their net, every
+The bumps of each rail stand on every sixth M9 strap of their net, every
 --pitch microns along it, and the VSS array is shifted by half a pitch in
 both directions. A bump is modelled as feed points every --step microns
 along the strap under its pad, since the pad, not one point, contacts the
-strap. The default pitch of 43.2 um is two M9 strap pitches, so every bump
-lands on a strap of its own net and neighbouring VDD and VSS bumps stand
-about 29 um apart. With bumps on every strap (21.6 um) the 16 um pads of
-the two rails would come within 6 um of each other.
+strap. The script takes the strap pitch from the DEF and puts a bump on
+every strap that the bump pitch reaches: with the default pitch of
+43.2 um and straps every 7.2 um, every sixth strap, so that every bump lands
+on a strap of its own net and neighbouring VDD and VSS bumps stand about
+29 um apart.
 """
 
 import argparse

@@ -281,6 +281,9 @@ if {$violations > 0} {
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+
+# Wider M8 and M9 straps for the static drop, on the routed layout
+source [file join [file dirname [info script]] top_straps.tcl]
 check_placement
 
 save_stage ldpc_tile_final
