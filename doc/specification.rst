@@ -574,7 +574,12 @@ edge. Stacked macros stand 1.08 um apart and the CNU column keeps
 1.08 um from the stacks beside it, because a memory's lowest pin lies 48 nm
 above its edge and would break M4 spacing to an abutting obstruction. Signals route on M1 to M7; M8 and M9 carry power only. The grid has
 M1 and M2 rails and straps on M5 to M9, fed from a regular bump array on M9
-(``scripts/bump_sources.py`` gives the points).
+(``scripts/bump_sources.py`` gives the points). The power grid stage lays
+M8 and M9 at 1.6 um every 21.6 um; the ECO stage on the routed tile takes
+them up and lays 2.0 um straps, the rule deck's widest, one of each net
+every 7.2 um, so that the memory rows at the north and south edges, up to
+50 um from the nearest bump of their rail, stay within the 3% drop. Signals
+end on M7, so this changes no signal wire.
 
 The clock tree of ``clk`` starts at the north-centre pin; ``ring_clk`` has its
 own tree. Clock paths are held to 90 ps transition. The macros' clock pins

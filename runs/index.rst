@@ -25,6 +25,7 @@ route_08            ECO         -7.3       -0.14       +10.7     0 (9)     0    
 route_09            ECO         -3.5       -0.057      +6.9      0 (10)    0        156,075       route_09.rst
 route_10            ECO         -3.5       -0.044      +10.2     0 (12)    0        156,075       route_10.rst
 route_11 (14)       ECO         -3.5       -0.014      +10.2     0 (12)    0        156,075       route_11.rst
+route_12 (17)       power ECO   -5.8       -0.233      +10.2     0 (12)    0        156,075       route_12.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a      157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open     156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)    156,075       signoff_02.rst
@@ -50,3 +51,4 @@ signoff_06 (16)     sign-off    -6.45      -0.146      +10.2     n/a       0    
 (14) Four ECO trials on the routing of route 10, none kept; the figures of the best (trial a).
 (15) No failing rule with the memories streamed as empty cells (run 2 of the record); the whole run read the earlier GDS with their abstract and found the 36 markers of signoff_03 inside it. The whole run was stopped before IR, clocks, goals and record ended; routing passed in a side run.
 (16) The whole run again, started first; stopped at the landing limit before clocks, routing and record, since its heavy sessions run one at a time. IR drop is open: VDD 5.01% and VSS 4.57% against 3%.
+(17) Route 10 with wider M8 and M9 straps laid after routing; no cell or signal wire changed. Five useful-skew trials in the same record were not kept.

@@ -7,8 +7,9 @@
 # carry the bumps' current too far. The rule deck allows M8 and M9 at most
 # 2.0 um wide, so each net here gets a 2.0 um strap every 7.2 um, a sixth
 # of the bump pitch, so that every bump still lands on a strap of its own
-# net. On the route 10 layout this read 1.9% (VDD) and 1.5% (VSS) in the
-# sign-off's own analysis at the same bump points (runs/route_12.rst).
+# net. With these straps on the route 10 layout, the sign-off's IR script
+# read 1.9% (VDD) and 1.5% (VSS) at the same bump points (trial E of
+# runs/route_12.rst).
 #
 # Signals end on M7, so M8 and M9 hold no signal wire. The whole grid is
 # taken up and built again from the definitions of pdn.tcl with the new top
