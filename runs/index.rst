@@ -33,6 +33,7 @@ signoff_03          sign-off    -10.6      -0.138      +9.9      n/a       36 (1
 signoff_04          sign-off    -6.45      -0.146      +10.2     n/a       36 (13)  156,075       signoff_04.rst
 signoff_05          sign-off    -6.45      -0.146      +10.2     n/a       0 (15)   156,075       signoff_05.rst
 signoff_06 (16)     sign-off    -6.45      -0.146      +10.2     n/a       0        156,075       signoff_06.rst
+signoff_07 (18)     sign-off    -5.66      -0.122      +10.2     n/a       0        156,075       signoff_07.rst
 ==================  ==========  =========  ==========  ========  ========  =======  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -52,3 +53,4 @@ signoff_06 (16)     sign-off    -6.45      -0.146      +10.2     n/a       0    
 (15) No failing rule with the memories streamed as empty cells (run 2 of the record); the whole run read the earlier GDS with their abstract and found the 36 markers of signoff_03 inside it. The whole run was stopped before IR, clocks, goals and record ended; routing passed in a side run.
 (16) The whole run again, started first; stopped at the landing limit before clocks, routing and record, since its heavy sessions run one at a time. IR drop is open: VDD 5.01% and VSS 4.57% against 3%.
 (17) Route 10 with wider M8 and M9 straps laid after routing; no cell or signal wire changed. Five useful-skew trials in the same record were not kept.
+(18) Route 12 judged in groups side by side; DRC, LVS, grid, power and electrical pass; IR, clocks, routing, gate simulation and mutants were not judged before the landing limit (reasons in the record).
