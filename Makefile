@@ -81,7 +81,7 @@ $(LAYOUT_DIR)/5_taps.odb: $(LAYOUT_DIR)/5_taps.sha
 	$(call layout_stage,5_taps,taps)
 
 $(LAYOUT_DIR)/6_pdn.sha: $(LAYOUT_DIR)/5_taps.odb FORCE
-	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.tcl $(LAYOUT_DIR)/5_taps.sha)
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_grid.tcl $(LAYOUT_DIR)/5_taps.sha)
 $(LAYOUT_DIR)/6_pdn.odb: $(LAYOUT_DIR)/6_pdn.sha
 	$(call layout_stage,6_pdn,pdn)
 
@@ -145,7 +145,7 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 
 # Timing ECO on the routed tile, fill and the final database
 $(LAYOUT_DIR)/ldpc_tile_final.sha: $(LAYOUT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/top_straps.tcl $(LAYOUT_DIR)/5_2_route.sha)
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/top_straps.tcl $(FLOW_DIR)/pdn_grid.tcl $(LAYOUT_DIR)/5_2_route.sha)
 $(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
 	$(call layout_stage,ldpc_tile_final,eco)
 

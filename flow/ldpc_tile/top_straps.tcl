@@ -63,35 +63,9 @@ foreach name {VDD VSS} {
   }
 }
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
 # pdn.tcl's grid, with M8 and M9 as above
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 7.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 7.2 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.*} \
-  -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
-
+source [file join [file dirname [info script]] pdn_grid.tcl]
+define_supply_grid 2.0 7.2
 pdngen
 
 # The grid builder ends each M7 strap at the last M8 strap that it meets,
