@@ -20,6 +20,10 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib
 # Layout stages run their scripts in the router's OpenROAD-compatible shell
 PNR_RUN ?= laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Routed timing repair that the ECO stage sources
+ECO_ROUTED_REPAIR := tools/eco_routed_repair.tcl
+export ECO_ROUTED_REPAIR
+
 .PHONY: synth_cnu8 eqcheck equivalence
 
 # Synthesis
