@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 5_2_route
 
+# Wider M8 and M9 straps for the static drop, on the routed layout. They go
+# in before any timing is read, so that every extraction below sees their
+# capacitance: laid after the repair, they cost route 12 2.3 ps of setup.
+source [file join [file dirname [info script]] top_straps.tcl]
+check_placement
+
 set block [ord::get_db_block]
 set reports [file join $::env(LAYOUT_DIR) reports]
 file mkdir $reports
@@ -275,6 +281,10 @@ if {$violations > 0} {
   route_changed_nets $before
 }
 
+# Last repair on extracted wires, round by round with routing, in the
+# router's own command (tools/)
+source $::env(ECO_ROUTED_REPAIR)
+
 # Fill and supplies
 # The rows mix three threshold flavours, and a gap takes the filler of the
 # implant around it.
@@ -282,9 +292,6 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
-# Wider M8 and M9 straps for the static drop, on the routed layout
-source [file join [file dirname [info script]] top_straps.tcl]
-check_placement
 
 save_stage ldpc_tile_final
 write_verilog [stage_file ldpc_tile_final v]

@@ -1,14 +1,14 @@
 # Power ECO on the routed tile: wider M8 and M9 straps
 #
-# Sourced by eco.tcl after fill, on the routed database. Sign-off 06 read a
-# static drop of 5.0% on VDD at the north memory row and 4.6% on VSS at
-# the south one, 40 to 50 um from the nearest bump of their rail, against
-# 3%: the M8 and M9 straps of the power grid stage (1.6 um every 21.6 um)
-# carry the bumps' current too far. The rule deck allows M8 and M9 at most
-# 2.0 um wide, so each net here gets a 2.0 um strap every 7.2 um, a sixth
-# of the bump pitch, so that every bump still lands on a strap of its own
-# net. With these straps on the route 10 layout, the sign-off's IR script
-# read 1.9% (VDD) and 1.5% (VSS) at the same bump points (trial E of
+# Sourced by eco.tcl on the routed database, before its timing repair.
+# Sign-off 06 read a static drop of 5.0% on VDD at the north memory row and 4.6%
+# on VSS at the south one, 40 to 50 um from the nearest bump of their rail,
+# against 3%: the M8 and M9 straps of the power grid stage (1.6 um every
+# 21.6 um) carry the bumps' current too far. The rule deck allows M8 and M9
+# at most 2.0 um wide, so each net here gets a 2.0 um strap every 7.2 um, a
+# sixth of the bump pitch, so that every bump still lands on a strap of its
+# own net. With these straps on the route 10 layout, the sign-off's IR
+# script read 1.9% (VDD) and 1.5% (VSS) at the same bump points (trial E of
 # runs/route_12.rst).
 #
 # Signals end on M7, so M8 and M9 hold no signal wire. The whole grid is
