@@ -281,6 +281,64 @@ if {$violations > 0} {
   route_changed_nets $before
 }
 
+# Hold buffers ahead of late ends
+# The clock tree stage put hold buffers between the write-data select of the
+# edge memory's input stage and its registers, where the loader's long select
+# path passes too. Routed, many of those ends hold by 40 to 50 ps at FF. A
+# buffer that drives a late end alone comes out where the end still holds
+# by 15 ps without its delay.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_arrival_min {name} {
+  set pin [get_pins $name]
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+extract_wires 6_eco_hold_trim
+read_constraints
+set late {}
+foreach path [find_timing_paths -path_delay max -slack_max 10.0 -group_path_count 5000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[llength [get_pins -quiet $name]] > 0} {
+    lappend late $name
+  }
+}
+set trimmed {}
+foreach end [lsort -unique $late] {
+  set iterm [$block findITerm $end]
+  set net [$iterm getNet]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [llength [$net getITerms]] != 2} {
+    continue
+  }
+  set buffer [$driver getInst]
+  if {![string match hold* [$buffer getName]]} {
+    continue
+  }
+  set hold [get_property [find_timing_paths -path_delay min -to [get_pins $end]] slack]
+  set delay [expr {[pin_arrival_min [$buffer getName]/Y] - [pin_arrival_min [$buffer getName]/A]}]
+  if {$hold - $delay >= 15.0} {
+    lappend trimmed [$buffer getName]
+    puts [format "eco: %s off %s, hold %.1f less %.1f ps" [$buffer getName] $end $hold $delay]
+  }
+}
+puts "eco: [llength $trimmed] hold buffers off late ends"
+if {[llength $trimmed] > 0} {
+  set before [net_signatures]
+  global_route -start_incremental
+  remove_buffers {*}[lmap name $trimmed {get_cells $name}]
+  detailed_placement
+  check_placement
+  route_changed_nets $before
+}
+
 # Last repair on extracted wires, round by round with routing, in the
 # router's own command (tools/)
 source $::env(ECO_ROUTED_REPAIR)
