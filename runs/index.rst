@@ -26,6 +26,8 @@ route_09            ECO         -3.5       -0.057      +6.9      0 (10)    0    
 route_10            ECO         -3.5       -0.044      +10.2     0 (12)    0        156,075       route_10.rst
 route_11 (14)       ECO         -3.5       -0.014      +10.2     0 (12)    0        156,075       route_11.rst
 route_12 (17)       power ECO   -5.8       -0.233      +10.2     0 (12)    0        156,075       route_12.rst
+route_13 (19)       ECO         +4.3       0           +10.2     0 (12)    0        156,075       route_13.rst
+route_14 (20)       ECO         +5.0       0           +10.2     0 (12)    0        156,075       route_13.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a      157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open     156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)    156,075       signoff_02.rst
@@ -54,3 +56,5 @@ signoff_07 (18)     sign-off    -5.66      -0.122      +10.2     n/a       0    
 (16) The whole run again, started first; stopped at the landing limit before clocks, routing and record, since its heavy sessions run one at a time. IR drop is open: VDD 5.01% and VSS 4.57% against 3%.
 (17) Route 10 with wider M8 and M9 straps laid after routing; no cell or signal wire changed. Five useful-skew trials in the same record were not kept.
 (18) Route 12 judged in groups side by side; DRC, LVS, grid, power and electrical pass; IR, clocks, routing, gate simulation and mutants were not judged before the landing limit (reasons in the record).
+(19) Route 12's routing; the ECO stage lays the straps before its repair and ends with the router's routed repair.
+(20) As route 13, with 701 hold buffers taken off ends short of setup before the routed repair.
