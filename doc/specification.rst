@@ -579,7 +579,8 @@ M8 and M9 at 1.6 um every 21.6 um; the ECO stage on the routed tile takes
 them up and lays 2.0 um straps, the rule deck's widest, one of each net
 every 7.2 um, so that the memory rows at the north and south edges, up to
 50 um from the nearest bump of their rail, stay within the 3% drop. Signals
-end on M7, so this changes no signal wire.
+end on M7, so this changes no signal wire. The straps go in before the
+ECO's timing repair, so that every extraction it reads includes them.
 
 The clock tree of ``clk`` starts at the north-centre pin; ``ring_clk`` has its
 own tree. Clock paths are held to 90 ps transition. The macros' clock pins
@@ -590,7 +591,11 @@ from registers into macros pay those 50 ps and the paths out of macros gain
 them. The lead is set on estimated wires when the tree is built,
 and the timing ECO on the routed tile takes delay buffers off the chain
 ahead of the memory tree until hold at every memory input is met on
-extracted wires.
+extracted wires. The same ECO takes a hold buffer off each register input
+within 10 ps of setup that the buffer alone drives, where the input still
+holds by 15 ps without it (mostly the edge memory's input stage, where the
+loader's select path ends), and finishes with a routed repair that aims at
+5 ps of setup.
 
 Shift table and code checks
 ---------------------------
