@@ -810,8 +810,11 @@ module ldpc_tile_tb;
     transmit_ids.push_back(id);
   endtask
 
+  // Polled on the ring clock: a wait on the flag itself would give every call
+  // site its own trigger, which the simulator then evaluates on every clk edge.
   task automatic ring_wait(input int id, output packet_t result, output bit lost);
-    wait (ring_finished[id % 256]);
+    while (!ring_finished[id % 256])
+      @(posedge ring_clk);
     result = ring_result[id % 256];
     lost = ring_lost[id % 256];
   endtask
