@@ -39,6 +39,7 @@ module ldpc_tile_tb;
   localparam int SET_DR4 = 5;
   localparam int SET_COUNT = 6;
   localparam int MAX_FRAMES = 32;
+  localparam int WORKLOAD_FRAMES = 3;
 
   // Bench limits
   localparam int REPORT_LIMIT = 12;
@@ -1145,9 +1146,9 @@ module ldpc_tile_tb;
     $finish;
   endtask
 
-  // Frames of one set back to back at the minimum spacing
-  task automatic run_back_to_back(input int set, input longint start);
-    for (int k = 0; k < set_frames[set]; k++)
+  // First frames of one set back to back at the minimum spacing
+  task automatic run_back_to_back(input int set, input int count, input longint start);
+    for (int k = 0; k < count; k++)
       schedule_frame(set_frame(set, k), start + longint'(k) * SPACING);
   endtask
 
@@ -1165,12 +1166,14 @@ module ldpc_tile_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
+  // Three frames at the spacing. The middle one takes over from a decode in
+  // progress and hands over to the next; every later frame has the same schedule.
   task automatic test_workload();
     longint start;
     load_set(SET_WORKLOAD);
     start = edge_count + 40;
-    run_back_to_back(SET_WORKLOAD, start);
-    reads_during_traffic(start + longint'(set_frames[SET_WORKLOAD] - 1) * SPACING + LATENCY);
+    run_back_to_back(SET_WORKLOAD, WORKLOAD_FRAMES, start);
+    reads_during_traffic(start + longint'(WORKLOAD_FRAMES - 1) * SPACING + LATENCY);
     end_run();
   endtask
 
