@@ -1231,23 +1231,18 @@ module ldpc_tile_tb;
     end
   endtask
 
-  // Frames of the converge, noisy, saturate and dr4 sets back to back: the
-  // earliest finish, a finish one slot later, a frame that never converges, full
-  // scale LLRs, LLRs too small to saturate and the directed frame. Register
-  // access runs during the last decode.
+  // The earliest finish, then a frame that never converges, back to back.
+  // Register access runs during the second decode. The other frames of the
+  // sets are the decoded frames of other runs: a finish one slot later in
+  // frames, full scale LLRs in abort_load, LLRs too small to saturate in
+  // reset_both and the directed frame in reset_ring.
   task automatic test_sets();
     longint start;
-    int frames [0:5];
+    int frames [0:1];
     load_set(SET_CONVERGE);
     load_set(SET_NOISY);
-    load_set(SET_SATURATE);
-    load_set(SET_DR4);
     frames[0] = set_frame(SET_CONVERGE, 0);
-    frames[1] = set_frame(SET_CONVERGE, 1);
-    frames[2] = set_frame(SET_NOISY, 0);
-    frames[3] = set_frame(SET_SATURATE, 1);
-    frames[4] = set_frame(SET_SATURATE, 2);
-    frames[5] = set_frame(SET_DR4, 0);
+    frames[1] = set_frame(SET_NOISY, 0);
     start = edge_count + 40;
     foreach (frames[k]) begin
       note($sformatf("frame %0d is %s", k, frame_label(frames[k])));
@@ -1255,8 +1250,8 @@ module ldpc_tile_tb;
         fail($sformatf("bench: frame %0d of the run repeats library frame %0d", k, frames[k]));
       schedule_frame(frames[k], start + longint'(k) * SPACING);
     end
-    reads_during_traffic(start + 5 * SPACING);
-    wait_until(start + 5 * SPACING + FIRST_SWEEP + 20);
+    reads_during_traffic(start + SPACING);
+    wait_until(start + SPACING + FIRST_SWEEP + 20);
     ring_protocol();
     if (ring_control != 1)
       fail("bench: CONTROL not restored");
@@ -1312,6 +1307,7 @@ module ldpc_tile_tb;
     longint start;
     longint last;
     load_set(SET_WORKLOAD);
+    load_set(SET_CONVERGE);
     start = edge_count + 200;
 
     // Stray beats, then a frame cut by a gap at beat 1000
@@ -1331,10 +1327,10 @@ module ldpc_tile_tb;
     wait_until(start + 2 * SPACING + IN_BEATS + 400);
     counters_now("in_sof at beat 2000");
 
-    // Decoded after an idle gap, then an in_sof straight after its last beat,
-    // stray beats and an early in_sof
+    // The finish one slot after the earliest, decoded after an idle gap, then
+    // an in_sof straight after its last beat, stray beats and an early in_sof
     last = start + 3 * SPACING + 300;
-    schedule_frame(set_frame(SET_WORKLOAD, 3), last);
+    schedule_frame(set_frame(SET_CONVERGE, 1), last);
     schedule_frame(set_frame(SET_WORKLOAD, 0), last + IN_BEATS, -1, -1, 300);
     schedule_burst(last + IN_BEATS + 320, 3, 1'b0);
     schedule_burst(last + IN_BEATS + 340, 100, 1'b1);
@@ -1344,18 +1340,20 @@ module ldpc_tile_tb;
   endtask
 
   // A frame cut by a gap in the cycle in which the loader completes one of its
-  // positions, then a frame at one spacing, which must decode normally. After
-  // an idle input the loader completes positions 0, 1 and 10 six cycles after
-  // their last beat, so the gap lands there for those positions.
+  // positions, then a frame of full scale LLRs at one spacing, which must
+  // decode normally. After an idle input the loader completes positions 0, 1
+  // and 10 six cycles after their last beat, so the gap lands there for those
+  // positions.
   task automatic test_abort_load();
     longint start;
     int position;
     position = 1;
     void'($value$plusargs("position=%d", position));
     load_set(SET_WORKLOAD);
+    load_set(SET_SATURATE);
     start = edge_count + 40;
     schedule_frame(set_frame(SET_WORKLOAD, 0), start, POSITION_BEATS * (position + 1) + 6);
-    schedule_frame(set_frame(SET_WORKLOAD, 1), start + SPACING);
+    schedule_frame(set_frame(SET_SATURATE, 1), start + SPACING);
     end_run();
   endtask
 
@@ -1428,11 +1426,13 @@ module ldpc_tile_tb;
     bit lost;
     packet_t result;
     pick_other_offset();
+    load_set(SET_DR4);
 
-    // Frame 0 latches the other offset, frame 1 starts after the ring reset
+    // Frame 0 latches the other offset, frame 1 (the directed frame of the
+    // dr4 set) starts after the ring reset
     start = edge_count + 40;
     schedule_frame(other_frame, start);
-    schedule_frame(set_frame(SET_WORKLOAD, 0), start + SPACING);
+    schedule_frame(set_frame(SET_DR4, 0), start + SPACING);
     wait_until(start + FIRST_SWEEP + pick(300, SPACING - 3000));
 
     // Ring reset with a read inside the node, then packets in the first cycle after
@@ -1480,8 +1480,10 @@ module ldpc_tile_tb;
     packet_t result;
     bit lost;
     pick_other_offset();
+    load_set(SET_SATURATE);
 
-    // Traffic of two frames, reset at a random point of it
+    // Traffic of two frames, reset at a random point of it, then a frame of
+    // LLRs too small to saturate
     start = edge_count + 40;
     schedule_frame(other_frame, start);
     schedule_frame(other_frame_second, start + SPACING);
@@ -1497,7 +1499,7 @@ module ldpc_tile_tb;
         ring_post(make_packet(1'b0, 0, REG_CONTROL, 16'h0), ids[1]);
         wait (rst_n);
         schedule_burst(edge_count + 3, 1, 1'b1);
-        schedule_frame(set_frame(SET_WORKLOAD, 1), edge_count + 4);
+        schedule_frame(set_frame(SET_SATURATE, 2), edge_count + 4);
       end
     join
     ring_wait(ids[0], result, lost);
