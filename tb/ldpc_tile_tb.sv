@@ -1310,26 +1310,23 @@ module ldpc_tile_tb;
     load_set(SET_CONVERGE);
     start = edge_count + 200;
 
-    // Stray beats, then a frame cut by a gap at beat 1000
+    // Stray beats, then a frame cut by a gap after its first sweep started. A
+    // gap before the first sweep is the abort_load run's case.
     schedule_burst(start - 150, 5, 1'b0);
-    schedule_frame(set_frame(SET_WORKLOAD, 0), start, 1000);
+    schedule_frame(set_frame(SET_WORKLOAD, 0), start, 3000);
     wait_until(start + IN_BEATS + 400);
-    counters_now("stray beats, gap at beat 1000");
+    counters_now("stray beats, gap at beat 3000");
 
     // One cycle early counted from the aborted frame, then accepted at exactly
-    // one spacing and cut by a gap after the first sweep started
+    // one spacing and aborted by an in_sof at beat 2000
     schedule_burst(start + SPACING - 1, 1, 1'b1);
-    schedule_frame(set_frame(SET_WORKLOAD, 1), start + SPACING, 3000);
+    schedule_frame(set_frame(SET_WORKLOAD, 1), start + SPACING, -1, 2000);
     wait_until(start + SPACING + IN_BEATS + 400);
-    counters_now("early in_sof, gap at beat 3000");
-
-    schedule_frame(set_frame(SET_WORKLOAD, 2), start + 2 * SPACING, -1, 2000);
-    wait_until(start + 2 * SPACING + IN_BEATS + 400);
-    counters_now("in_sof at beat 2000");
+    counters_now("early in_sof, in_sof at beat 2000");
 
     // The finish one slot after the earliest, decoded after an idle gap, then
     // an in_sof straight after its last beat, stray beats and an early in_sof
-    last = start + 3 * SPACING + 300;
+    last = start + 2 * SPACING + 300;
     schedule_frame(set_frame(SET_CONVERGE, 1), last);
     schedule_frame(set_frame(SET_WORKLOAD, 0), last + IN_BEATS, -1, -1, 300);
     schedule_burst(last + IN_BEATS + 320, 3, 1'b0);
