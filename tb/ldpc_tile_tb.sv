@@ -1585,8 +1585,8 @@ module ldpc_tile_tb;
       settled_known[i] = 1'b1;
     end
     case (test_name)
-      "workload": watchdog_ns = 80000;
-      "sets": watchdog_ns = 80000;
+      "sets", "reset_ring", "abort_load": watchdog_ns = 40000;
+      "workload": watchdog_ns = 50000;
       "reset_clk": watchdog_ns = 80000;
       default: watchdog_ns = 60000;
     endcase
