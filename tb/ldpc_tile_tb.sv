@@ -39,6 +39,7 @@ module ldpc_tile_tb;
   localparam int SET_DR4 = 5;
   localparam int SET_COUNT = 6;
   localparam int MAX_FRAMES = 32;
+  localparam int WORKLOAD_FIRST = 1;
   localparam int WORKLOAD_FRAMES = 3;
 
   // Bench limits
@@ -1146,10 +1147,10 @@ module ldpc_tile_tb;
     $finish;
   endtask
 
-  // First frames of one set back to back at the minimum spacing
-  task automatic run_back_to_back(input int set, input int count, input longint start);
+  // Frames of one set back to back at the minimum spacing
+  task automatic run_back_to_back(input int set, input int first, input int count, input longint start);
     for (int k = 0; k < count; k++)
-      schedule_frame(set_frame(set, k), start + longint'(k) * SPACING);
+      schedule_frame(set_frame(set, first + k), start + longint'(k) * SPACING);
   endtask
 
   // Reads during traffic, judged against the register history
@@ -1166,13 +1167,16 @@ module ldpc_tile_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
-  // Three frames at the spacing. The middle one takes over from a decode in
-  // progress and hands over to the next; every later frame has the same schedule.
+  // Frames 1 to 3 of the set at the spacing: an early finish after slot 25, a
+  // frame that never converges and an early finish after slot 19. The middle
+  // one takes over from a decode in progress and hands over to the next, so a
+  // frame follows an early finish and one follows a full decode; every later
+  // frame has the same schedule.
   task automatic test_workload();
     longint start;
     load_set(SET_WORKLOAD);
     start = edge_count + 40;
-    run_back_to_back(SET_WORKLOAD, WORKLOAD_FRAMES, start);
+    run_back_to_back(SET_WORKLOAD, WORKLOAD_FIRST, WORKLOAD_FRAMES, start);
     reads_during_traffic(start + longint'(WORKLOAD_FRAMES - 1) * SPACING + LATENCY);
     end_run();
   endtask
