@@ -11,6 +11,10 @@ module ldpc_tile_tb;
   localparam int LATENCY = 17080;
   localparam int LATENCY_BOUND = 17108;
   localparam int FIRST_SWEEP = 2560;
+  localparam int PIPELINE_B_START = 3137;
+  localparam int SLOT_CYCLES = 288;
+  // No frame finishes before the end of global slot 7
+  localparam int EARLIEST_FINISH = FIRST_SWEEP + 8 * SLOT_CYCLES;
   localparam int RESET_CYCLES = 4;
   localparam int RING_DELAY = 30;
   localparam int RING_BITS = 30;
@@ -1028,6 +1032,19 @@ module ldpc_tile_tb;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
+  // Generator of the reset_both reset point, apart from the stimulus
+  int unsigned reset_draw_state;
+
+  function automatic int pick_reset_point(input int low, input int high);
+    int unsigned value;
+    reset_draw_state += 32'h9E37_79B9;
+    value = reset_draw_state;
+    value = (value ^ (value >> 16)) * 32'h85EB_CA6B;
+    value = (value ^ (value >> 13)) * 32'hC2B2_AE35;
+    value = value ^ (value >> 16);
+    return low + int'(value % (high - low + 1));
+  endfunction
+
   // Reset edges away from the clock edges, at 0.4 of the period after a rising edge
   task automatic clk_reset(input longint assert_edge, output longint release_edge);
     wait_until(assert_edge - 1);
@@ -1483,15 +1500,16 @@ module ldpc_tile_tb;
     pick_other_offset();
     load_set(SET_SATURATE);
 
-    // Traffic of two frames, reset at a random point of it, then a frame of
-    // LLRs too small to saturate
+    // Both resets while a frame is decoded, after its input and before any
+    // early finish, then a frame of LLRs too small to saturate. The point has
+    // its own generator, so other stimulus does not move it. both_reset lands
+    // up to eleven cycles after the drawn point.
     start = edge_count + 40;
     schedule_frame(other_frame, start);
-    schedule_frame(other_frame_second, start + SPACING);
-    assert_edge = start + pick(100, SPACING + LATENCY + OUT_BEATS);
-    note($sformatf("both resets at %0d cycles into the traffic", assert_edge - start));
+    assert_edge = start + pick_reset_point(PIPELINE_B_START, EARLIEST_FINISH - 16);
+    $display("note %s: both resets drawn for cycle %0d of the frame timeline, clk cycle %0d, in the decode window %0d to %0d",
+             test_name, assert_edge - start, assert_edge, PIPELINE_B_START, EARLIEST_FINISH - 1);
     wait_until(assert_edge);
-    cut_jobs(edge_count + 2);
     fork
       both_reset(release_edge);
       begin
@@ -1503,6 +1521,10 @@ module ldpc_tile_tb;
         schedule_frame(set_frame(SET_SATURATE, 2), edge_count + 4);
       end
     join
+    $display("note %s: both resets asserted after cycle %0d of the frame timeline, clk cycle %0d",
+             test_name, release_edge - RESET_CYCLES - start, release_edge - RESET_CYCLES);
+    if (release_edge - RESET_CYCLES - start >= EARLIEST_FINISH)
+      fail("bench: both resets later than the earliest finish of the frame");
     ring_wait(ids[0], result, lost);
     if (lost)
       fail("ring packet at the first accepted edge after the resets lost");
@@ -1579,6 +1601,7 @@ module ldpc_tile_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("failures=%d", failure_limit));
     void'($urandom(seed));
+    reset_draw_state = seed;
     ring_phase_ns = real'($urandom % 5000) / 1000.0;
     foreach (set_frames[i])
       set_frames[i] = 0;
