@@ -36,6 +36,7 @@ signoff_04          sign-off    -6.45      -0.146      +10.2     n/a       36 (1
 signoff_05          sign-off    -6.45      -0.146      +10.2     n/a       0 (15)   156,075       signoff_05.rst
 signoff_06 (16)     sign-off    -6.45      -0.146      +10.2     n/a       0        156,075       signoff_06.rst
 signoff_07 (18)     sign-off    -5.66      -0.122      +10.2     n/a       0        156,075       signoff_07.rst
+signoff_08 (21)     sign-off    +1.3       0           +10.2     n/a       0        156,075       signoff_08.rst
 ==================  ==========  =========  ==========  ========  ========  =======  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -58,3 +59,4 @@ signoff_07 (18)     sign-off    -5.66      -0.122      +10.2     n/a       0    
 (18) Route 12 judged in groups side by side; DRC, LVS, grid, power and electrical pass; IR, clocks, routing, gate simulation and mutants were not judged before the landing limit (reasons in the record).
 (19) Route 12's routing; the ECO stage lays the straps before its repair and ends with the router's routed repair.
 (20) As route 13, with 701 hold buffers taken off ends short of setup before the routed repair.
+(21) Route 14 judged in groups side by side; slack, electrical, corners, DRC, LVS, grid, power and IR pass; clocks and routing had not ended at the landing limit, and gate simulation was not run (reasons in the record).

@@ -1,5 +1,5 @@
-Routes 13 and 14: straps before the ECO's repair, a routed repair, and hold buffers off late ends
-================================================================================================
+Routes 13 and 14: straps first, a routed repair, and hold buffers off late ends
+===============================================================================
 
 Runs: ``make gds THREADS=8`` on commit ``0d13b1f`` (route 13) and on
 commit ``70e3529`` (route 14), RTL frozen at ``0dcd585``. Every stage up to the routed database is that of route 10
