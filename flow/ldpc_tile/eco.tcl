@@ -279,6 +279,8 @@ if {$violations > 0} {
   detailed_placement
   check_placement
   route_changed_nets $before
+  extract_wires 6_eco_limits
+  read_constraints
 }
 
 # Hold buffers ahead of late ends
@@ -301,8 +303,6 @@ proc pin_arrival_min {name} {
   return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
 
-extract_wires 6_eco_hold_trim
-read_constraints
 set late {}
 foreach path [find_timing_paths -path_delay max -slack_max 10.0 -group_path_count 5000 -endpoint_path_count 1] {
   set name [get_full_name [get_property $path endpoint]]
