@@ -591,8 +591,8 @@ from registers into macros pay those 50 ps and the paths out of macros gain
 them. The lead is set on estimated wires when the tree is built,
 and the timing ECO on the routed tile takes delay buffers off the chain
 ahead of the memory tree until hold at every memory input is met on
-extracted wires. The same ECO takes a hold buffer off each register input
-within 10 ps of setup that the buffer alone drives, where the input still
+extracted wires. The same ECO takes a hold buffer off each timing end
+within 10 ps of setup that the buffer alone drives, where the end still
 holds by 15 ps without it (mostly the edge memory's input stage, where the
 loader's select path ends), and finishes with a routed repair that aims at
 5 ps of setup.

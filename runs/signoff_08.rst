@@ -98,6 +98,25 @@ path is still the loader's ``write_word`` into the edge memory's input
 stage (``u_edge_mem.macro_wdata_q[2748]``, through two hold buffers), now
 at +1.3 ps against -5.66 ps in sign-off 07. Hold is +10.2 ps at FF in
 both modes, as before, so the B0 hold target of 10 ps is met with 0.2 ps.
+Shortened from ``timing/func/SS/setup.rpt`` of run 1 (times in ns):
+
+.. code-block:: text
+
+   Startpoint: u_in_packer.u_loader.write_word[0]$_SDFFE_PP0P_
+   Endpoint: u_edge_mem.macro_wdata_q[2748]$_DFF_P_
+      0.6680 ^ u_in_packer.u_loader.write_word[0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+      0.7848 ^ remap233211/Y (AND2x4_ASAP7_75t_SL)
+      0.8785 v remap143457/Y (AO32x2_ASAP7_75t_SL)
+      ...
+      1.1609 ^ hold264085/Y (BUFx2_ASAP7_75t_R)
+      1.1934 ^ hold264086/Y (BUFx4_ASAP7_75t_R)
+      1.1935 ^ u_edge_mem.macro_wdata_q[2748]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+      1.1948   data required time
+      0.0013   slack (MET)
+
+Its two hold buffers stayed: the ECO's rule (an end within 10 ps of
+setup in the layout timer, with 15 ps of hold left without the buffer) did
+not pick them; which of the two conditions failed was not logged.
 
 The landing check's own slack run (``signoff/ldpc_tile_ci.toml``: each
 mode at SS and FF) on its clean clone: PASS, 28 of 28 items, setup +1.289 ps and hold +10.212 ps, in 5,660 s.
