@@ -547,9 +547,11 @@ derived for them.
 Floorplan and clocking
 ----------------------
 
-The core is 1.5 times as wide as it is high, sized at 60% utilisation of the
-first synthesis's cells and macros (427.7 by 285.1 um, in a die of 432.0 by
-289.4 um), and is fixed at RTL freeze. Data flows west to east:
+The core is 1.5 times as wide as it is high, and was sized at 60% utilisation
+of the cells and macros that the synthesis of the frozen RTL gave (73,206 um2
+by their layout footprints). It is fixed at 427.68 by 285.12 um, in a die of
+432.0 by 289.44 um, and typed into the floorplan script, so that a later
+synthesis moves nothing. Data flows west to east:
 
 * The twelve channel macros stand in two mirrored stacks on the west edge,
   with the input pins and the packer at mid-height between them.
