@@ -64,14 +64,17 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeram7_64x256 = 1.8
 
-# Throughput and latency, from the testbench's FIGURE lines
+# Throughput and latency, from the testbench's FIGURE lines. The requirements
+# give 10,240 and 12,500 cycles at six units per pipeline and scale them with
+# the chosen count: frame spacing by 6 / CNU_COUNT, latency by the change of
+# the 9,216-cycle budget. These are the figures at CNU_COUNT = 4.
 [[goal]]
 figure = "bench_frame_spacing_cycles"
-max = 10240
+max = 15360
 
 [[goal]]
 figure = "bench_max_latency_cycles"
-max = 12500
+max = 17108
 
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
