@@ -8,7 +8,8 @@ what chip integration needs beyond the port list in ``doc/interface.rst``.
 Placement and pins
 ------------------
 
-The tile is a rectangle of 427.2 by 285.1 um (1.5 : 1), fixed at RTL freeze.
+The tile's outline is its die, 432.0 by 289.44 um, fixed at RTL freeze. The
+core inside it is 427.68 by 285.12 um (1.5 : 1), with 2.16 um on every side.
 The input stream pins are at mid-height on the west edge on M4, so the
 distributor abuts from the west. The output stream leaves on the east edge.
 ``clk`` is at the centre of the north edge, with ``rst_n``, the ring, scan

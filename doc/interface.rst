@@ -65,7 +65,9 @@ Output stream
 -------------
 
 The first beat of a frame's output comes exactly 17,080 cycles after its
-accepted ``in_sof`` (at most 17,108 is allowed), for every frame. The frame
+accepted ``in_sof`` (at most 17,108 is allowed), for every frame: the
+collector samples it, with ``out_sof``, at the 17,080th rising edge of clk
+after the edge that sampled the accepted ``in_sof``. The frame
 then takes 450 consecutive cycles with ``out_valid`` high and ``out_sof`` in the
 first. The data bits leave in the frame bit order with the parity columns left
 out: for each position, its data columns in order (0 to 12 for positions 0 to
@@ -80,7 +82,7 @@ bits     meaning
 =======  ================================================================
 15       converged: the decoder finished early on a codeword
 14:12    0
-11:8     sweeps kept, 1 to 8 (8 when the frame did not converge)
+11:8     sweeps kept, 2 to 8 (8 when the frame did not converge)
 7:0      frame number: accepted frames since reset, the first is 0
 =======  ================================================================
 
@@ -88,8 +90,9 @@ Register ring
 -------------
 
 The ring node is one stage of a daisy chain through all tiles. It delays the
-serial stream by exactly 30 ``ring_clk`` cycles, and changes a packet as it
-passes. A packet is 30 bits, sent least significant field first, each field
+serial stream by exactly 30 ``ring_clk`` cycles (a bit that the node samples
+at a rising edge of ``ring_clk`` is sampled by the next node 30 rising edges
+later), and changes a packet as it passes. A packet is 30 bits, sent least significant field first, each field
 least significant bit first:
 
 =======  ===========  ===========================================================
@@ -135,21 +138,28 @@ address   name                access  meaning
                                       or colliding lane accesses, loader or unpacker deadlines
 0x7       SATURATION_COUNT    RO      decoded frames with a saturated extrinsic in a kept slot, wraps
 0x8       SYNDROME            RO      [13:0] bit t: some check of position t had odd parity
-                                      at its last update in the last decoded frame
+                                      at its last update in the last decoded frame;
+                                      [15:14] read 0
 0x9       LAST_STATUS         RO      status word of the last frame whose output started
 ========  ==================  ======  =========================================================
 
 Registers 0x2 to 0x9 are counted in the clk domain and read from a snapshot
 that the ring side renews continuously. A read returns a snapshot that is at
-most 40 ``ring_clk`` cycles old. After a reset of the clk domain alone they
-read 0 from the next snapshot on.
+most 40 ``ring_clk`` cycles old, counted from the edge at which the node
+samples the packet's 30th bit. While ``rst_n`` is low, reads return the last
+snapshot taken before the reset. After a reset of the clk domain alone they
+read 0 from the next snapshot on. FRAMES_DECODED, FRAMES_CONVERGED,
+SATURATION_COUNT, SYNDROME and LAST_STATUS take a frame's values together, in
+the cycle of its first output beat. FRAMES_DROPPED and BEATS_DROPPED count an
+input event at the second clk edge after the edge that samples its beat.
 
 Where requests meet
 -------------------
 
 * Offset written during a decode: a frame latches the offset when pipeline A
   starts its first sweep and keeps it to the end of its decode. A write over
-  the ring reaches clk within 40 ``ring_clk`` cycles and applies from the next
+  the ring reaches clk within 40 ``ring_clk`` cycles, counted from the edge
+  at which the node samples the packet's 30th bit, and applies from the next
   frame that starts its first sweep after that.
 * Input write against loader read on a channel macro: the input goes first. The
   loader reads that macro in a later cycle. Every accepted beat is stored.
