@@ -1,7 +1,8 @@
 // Register ring node with the offset and the counter snapshot crossing to and from clk.
 // A packet is collected bit by bit and, when its 30th bit arrives, loaded changed or unchanged
 // into the output shift register, so every bit leaves exactly 30 ring_clk cycles after it came.
-// One four-phase handshake carries the offset to clk and a counter snapshot back, over and over.
+// After a ring reset the node frames again only behind 29 zero bits, so it never starts on a
+// data bit. One four-phase handshake carries the offset to clk and a counter snapshot back.
 module ldpc_ring_node #(
     parameter CNU_COUNT = 4
 ) (
@@ -26,6 +27,27 @@ module ldpc_ring_node #(
 
     localparam [15:0] ID_VALUE = 16'h4C00 + 16'(CNU_COUNT);
 
+    // Last 29 bits sampled, in reset too
+    reg [28:0] recent_bits;
+
+    always @(posedge ring_clk) begin
+        recent_bits <= {recent_bits[27:0], ring_in};
+    end
+
+    // A packet can hold at most 28 zeros between its start bit and a later 1, so a 1 after
+    // 29 zeros is a start bit. Until the node has seen that after a reset, a 1 may be the
+    // middle of a packet that began before or during the reset, and it is not framed.
+    reg  framing;
+    wire quiet = (recent_bits == 29'd0);
+
+    always @(posedge ring_clk) begin
+        if (ring_rst) begin
+            framing <= 1'b0;
+        end else if (quiet) begin
+            framing <= 1'b1;
+        end
+    end
+
     // Packet collection
     reg        receiving;
     reg [4:0]  bit_count;
@@ -40,7 +62,7 @@ module ldpc_ring_node #(
             packet_bits <= 29'd0;
         end else begin
             if (!receiving) begin
-                if (ring_in) begin
+                if (ring_in & (framing | quiet)) begin
                     receiving <= 1'b1;
                     bit_count <= 5'd1;
                     packet_bits <= {1'b1, 28'd0};
@@ -104,13 +126,13 @@ module ldpc_ring_node #(
         end
     end
 
-    // Output shift register
+    // Output shift register. It has no reset and keeps shifting zeros in through a ring reset,
+    // so a packet that has begun to leave goes out whole instead of being cut into a shorter
+    // one that the zeros behind it would complete. It is all zeros from the 30th reset edge on.
     reg [29:0] out_shift;
 
     always @(posedge ring_clk) begin
-        if (ring_rst) begin
-            out_shift <= 30'd0;
-        end else if (last_bit) begin
+        if (last_bit & !ring_rst) begin
             out_shift <= packet_out;
         end else begin
             out_shift <= {1'b0, out_shift[29:1]};
