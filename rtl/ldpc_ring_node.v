@@ -187,9 +187,12 @@ module ldpc_ring_node #(
         .q   (acknowledge_ring)
     );
 
+    // A clk reset lowers the acknowledge only once the request has fallen, as the handshake
+    // would. Cut earlier, a short reset gives a low pulse that the ring side can take as the
+    // end of its handshake, after which the two sides stay one request apart.
     always @(posedge clk) begin
         if (rst) begin
-            acknowledge <= 1'b0;
+            acknowledge <= acknowledge & request_clk;
             offset_clk <= 2'd1;
         end else if (request_clk & !acknowledge) begin
             acknowledge <= 1'b1;
@@ -199,9 +202,22 @@ module ldpc_ring_node #(
         end
     end
 
-    // Snapshot registers hold still while the ring copies them, so no reset
+    // A request that is still high after a clk reset is answered without a new snapshot, so the
+    // ring side finishes that handshake with the one from before the reset. The snapshot loads
+    // again only for a request raised after the request was seen low.
+    reg request_fresh;
+
     always @(posedge clk) begin
-        if (request_clk & !acknowledge) begin
+        if (rst) begin
+            request_fresh <= 1'b0;
+        end else if (!request_clk) begin
+            request_fresh <= 1'b1;
+        end
+    end
+
+    // Snapshot registers hold still while the ring copies them, and through a clk reset
+    always @(posedge clk) begin
+        if (!rst & request_fresh & request_clk & !acknowledge) begin
             snap_frames_decoded <= frames_decoded;
             snap_frames_converged <= frames_converged;
             snap_frames_dropped <= frames_dropped;
