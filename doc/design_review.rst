@@ -95,8 +95,14 @@ First review
      - A clk reset during a counter read could corrupt the ring's snapshot.
      - medium
      - Held crossing registers have no reset; beats in reset are dropped and
-       not counted.
-     - Bench run with a clk reset in each cycle of a ring-to-clk transfer.
+       not counted. The snapshot loads only for a request raised after the
+       acknowledge was low, and a clk reset lowers the acknowledge only after
+       the request falls.
+     - Timed testbench ``tb/ldpc_ring_handshake_tb.sv`` (``make
+       handshake_race``): the ring node with both synchronizers at clk
+       677.9 ps and ring_clk 5 ns, a 4-cycle clk reset swept over 60 ns in
+       100 ps steps; it fails on a copy within one clk period of a snapshot
+       change, or on a stopped handshake.
 
 Second review
 -------------

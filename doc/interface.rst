@@ -113,11 +113,24 @@ between them. When the 30th bit arrives the node looks at the whole packet:
   or puts the register's value in the data field (a read), and sets done.
 
 A write to a read-only or unused address changes nothing and still sets done.
-A read of an unused address returns 0. Idle bits pass through as 0. While
-``ring_rst_n`` is low ``ring_out`` is 0 and a packet inside the node is lost.
+A read of an unused address returns 0. Idle bits pass through as 0.
+
+A ring reset loses the packet that is coming into the node, but it never
+creates or changes one. ``ring_out`` keeps its value until the first rising
+edge of ``ring_clk`` at which ``ring_rst_n`` is low. From that edge on the
+output register loads nothing and shifts zeros in, so a packet that has begun
+to leave goes out whole, and ``ring_out`` is 0 from the 30th edge of the reset
+on. After power-up the first 30 bits of ``ring_out`` are unknown.
+
 Bits sampled at the first two rising edges of ``ring_clk`` after ``ring_rst_n``
-rises are ignored, while the reset synchronizer releases. A start bit at the
-third edge or later begins a packet.
+rises are ignored, while the reset synchronizer releases. From the third edge
+on, a 1 starts a packet only if the last 29 bits sampled on ``ring_in`` were
+all 0, counting the bits sampled during the reset. Inside a packet at most 28
+zeros lie between its start bit and a later 1, so the node never starts on a
+bit in the middle of a packet, and a packet whose start bit came earlier is
+lost. Once one packet has been framed, or 29 zeros have been sampled, the
+normal rule above holds again. On an idle ring the first packet after a reset
+of the minimum length is therefore taken at the third edge.
 
 Registers
 ~~~~~~~~~
@@ -141,7 +154,8 @@ address   name                access  meaning
 
 Registers 0x2 to 0x9 are counted in the clk domain and read from a snapshot
 that the ring side renews continuously. A read returns a snapshot that is at
-most 40 ``ring_clk`` cycles old. After a reset of the clk domain alone they
+most 40 ``ring_clk`` cycles old. While ``rst_n`` is low they read the last
+snapshot from before the reset. After a reset of the clk domain alone they
 read 0 from the next snapshot on.
 
 Where requests meet
@@ -169,13 +183,15 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` must each be held low for at least four cycles of
-their own clock, with that clock running. They may be asserted in any order and
-at any time.
+``rst_n`` must be held low for at least 4 cycles of clk and ``ring_rst_n`` for
+at least 60 cycles of ``ring_clk``, each with its clock running. The ring
+reset needs 30 cycles to empty the node's output register, which has no reset,
+and 29 more so that the next node has sampled 29 zeros behind it. The resets
+may be asserted in any order and at any time.
 
 A reset of the clk domain alone ends every frame in flight without output,
 clears the counters and returns the clk-side offset to 1 until the ring's value
 arrives again. ``out_valid`` and ``out_sof`` are 0 from the first edge of the
 reset. A reset of the ring domain alone returns ``CONTROL`` to its reset value
-and drops the packet in the node, and the decoder keeps running. No port
-accepts a transfer while the logic behind it is in reset.
+and drops the packet coming into the node, and the decoder keeps running. No
+port accepts a transfer while the logic behind it is in reset.

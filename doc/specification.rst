@@ -467,25 +467,47 @@ ring_clk      5 ns in func, 10 ns in      asynchronous to clk
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-flop synchronizer in its own
 domain. Every other register uses the synchronized reset synchronously, so
-all but the synchronizers can be scan flops. The minimum reset length is four
-cycles of the domain's own clock, with that clock running. Every clock gate is
-open while its domain is in reset.
+all but the synchronizers can be scan flops. ``rst_n`` must be held low for at
+least 4 clk cycles and ``ring_rst_n`` for at least 60 ``ring_clk`` cycles, each
+with its clock running. The ring node's output register has no reset, so after
+power-up it needs 30 cycles to empty, and the next node needs 29 more to
+sample 29 zeros behind it. Every clock gate is open while its domain is in
+reset.
 
 A reset of the clk domain alone ends every frame in flight without output,
 clears the clk-side counters and sets the clk-side offset to 1 until the next
 transfer from the ring. The ring keeps its registers, and its counter copies
 show the cleared counters after the next snapshot. A reset of the ring domain
-alone resets the ring registers (offset 1) and drops any packet in the node.
-The clk side keeps its offset until the next transfer, and a frame that has
-latched its offset keeps it.
+alone resets the ring registers (offset 1) and drops the packet coming into the
+node. The clk side keeps its offset until the next transfer, and a frame that
+has latched its offset keeps it.
+
+The ring node frames a packet on a 1 at ``ring_in`` while it is idle. A node
+that leaves reset could otherwise take a data bit of a passing packet as a
+start bit, so it keeps the last 29 bits it sampled, in reset too, and after a
+reset it frames a 1 only behind 29 zeros. A packet holds at most 28 zeros
+between its start bit and a later 1. Once one packet is framed, or 29 zeros
+are seen, a 1 in an idle node starts a packet again. The output shift register
+has no reset. In reset it loads nothing and shifts zeros in, so a packet that
+has begun to leave goes out whole rather than being cut into a shorter one
+that the zeros behind it would complete at the next node.
 
 The offset crosses from the ring to clk, and a snapshot of the counters from
 clk to the ring, under one four-phase request and acknowledge handshake that
 repeats without pause. The ring side holds the offset in a register without
 reset while its request is high. The clk side loads the snapshot registers
 (without reset) when it sees the request, then acknowledges, and the ring side
-copies the snapshot when it sees the acknowledge. A reset of either side
-returns its handshake signal to 0 and the exchange restarts.
+copies the snapshot when it sees the acknowledge. The snapshot therefore holds
+from its load until the request has fallen and risen again.
+
+A ring reset returns the request to 0 and the exchange restarts. A clk reset
+lowers the acknowledge only once the synchronized request has fallen, and
+never raises it. Cut at once, the acknowledge of a short reset is a pulse that
+the ring side may take as the end of its handshake, after which the two sides
+stay one request apart. After a clk reset a request that is still high is
+acknowledged without a new snapshot, because the ring side may be copying the
+old one, and the snapshot loads again with the next request. Reads return the
+snapshot from before the reset until then.
 
 ============  ==========================================================
 mode          case analysis

@@ -112,4 +112,4 @@ reason = "the offset is held on ring_clk while the request is high, and clk load
 scheme = "qualified"
 from = ["u_ring_node.snap_*"]
 to = ["u_ring_node.copy_*"]
-reason = "the counter snapshot is held on clk while the acknowledge is high, and ring_clk copies it only when the synchronized acknowledge is seen"
+reason = "the counter snapshot loads on clk only when a request raised after the acknowledge was low is answered, and holds until that request has fallen and risen again, also through a clk reset, which lowers the acknowledge only after the request falls; ring_clk copies it only when the synchronized acknowledge is seen, at least two ring_clk edges after the load"
