@@ -197,7 +197,7 @@ module ldpc_ring_node #(
         end else if (request_clk & !acknowledge) begin
             acknowledge <= 1'b1;
             offset_clk <= offset_held;
-        end else if (!request_clk & acknowledge) begin
+        end else if (!request_clk) begin
             acknowledge <= 1'b0;
         end
     end
