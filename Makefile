@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds scan_check check_cts final_checks power_sources signoff FORCE
+.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -155,6 +155,26 @@ $(LAYOUT_DIR)/ldpc_tile_final.gds: $(LAYOUT_DIR)/ldpc_tile_final.odb $(FLOW_DIR)
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py $(LAYOUT_DIR)/ldpc_tile_final.def $@
 
 gds: $(LAYOUT_DIR)/ldpc_tile_final.gds
+
+# Hand-off views of the final tile: abstract LEF and a timing model for each
+# corner, each corner in a session of its own. Their constraints leave out the
+# driving cell of the inputs, which the chip supplies.
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_SDC := $(VIEW_DIR)/$(DESIGN)_views.sdc
+
+$(VIEW_DIR)/views.sha: $(LAYOUT_DIR)/ldpc_tile_final.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/views.tcl $(LAYOUT_DIR)/ldpc_tile_final.sha)
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.sha
+	grep -v '^set_driving_cell' flow/constraints/$(DESIGN).sdc > $(VIEW_SDC)
+	@for corner in slow typical fast; do \
+	  echo "views: $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(VIEW_SDC) \
+	    $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	  test -s $(VIEW_DIR)/$(DESIGN)_$$corner.lib || { echo "views: no $$corner model"; exit 1; }; \
+	done
+
+views: $(VIEW_DIR)/$(DESIGN).lef
 
 # Own checks: scan shift through every chain, SLVT share, hold-buffer area
 SCAN_STAGE ?= 8_scan_chains

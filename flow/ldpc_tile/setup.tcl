@@ -19,9 +19,15 @@ set macro_lefs [list \
   $platform_dir/lef/fakeram7_64x256.lef \
   $platform_dir/lef/fakeram_256x64.lef]
 
-# Timing views: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Timing views: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold. A session
+# that writes the tile's own timing model loads its one corner alone, because
+# with several loaded the model mixes their delays.
+set timing_corners {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set timing_corners [list $::env(VIEW_CORNER) [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $timing_corners]
+foreach {corner tag} $timing_corners {
   foreach vt {RVT LVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
