@@ -297,25 +297,20 @@ module ldpc_meet_arb #(
     reg [11:0] pos_owned;
     reg [11:0] pos_loaded_newest;
 
-    wire [11:0] pos_load_mask = pos_loaded ? (12'd1 << pos_loaded_index) : 12'd0;
-    wire [11:0] pos_release_mask = pos_unpacked ? (12'd1 << pos_unpacked_index) : 12'd0;
-
-    // An abort frees the aborted frame's positions, including one loaded in
-    // this cycle, and still takes the unpacker's release of the same cycle.
     always @(posedge clk) begin
         if (rst) begin
             pos_owned <= 12'd0;
             pos_loaded_newest <= 12'd0;
         end else begin
             if (frame_abort) begin
-                pos_owned <= pos_owned & ~pos_loaded_newest & ~pos_release_mask;
+                pos_owned <= pos_owned & ~pos_loaded_newest;
             end else begin
-                pos_owned <= (pos_owned | pos_load_mask) & ~pos_release_mask;
+                pos_owned <= (pos_owned | (pos_loaded ? (12'd1 << pos_loaded_index) : 12'd0)) & ~(pos_unpacked ? (12'd1 << pos_unpacked_index) : 12'd0);
             end
             if (frame_accept) begin
                 pos_loaded_newest <= 12'd0;
             end else if (pos_loaded) begin
-                pos_loaded_newest <= pos_loaded_newest | pos_load_mask;
+                pos_loaded_newest <= pos_loaded_newest | (12'd1 << pos_loaded_index);
             end
         end
     end

@@ -1,0 +1,144 @@
+diff --git a/rtl/ldpc_meet_arb.v b/rtl/ldpc_meet_arb.v
+index 7d30b5a..8863371 100644
+--- a/rtl/ldpc_meet_arb.v
++++ b/rtl/ldpc_meet_arb.v
+@@ -297,20 +297,25 @@ module ldpc_meet_arb #(
+     reg [11:0] pos_owned;
+     reg [11:0] pos_loaded_newest;
+ 
++    wire [11:0] pos_load_mask = pos_loaded ? (12'd1 << pos_loaded_index) : 12'd0;
++    wire [11:0] pos_release_mask = pos_unpacked ? (12'd1 << pos_unpacked_index) : 12'd0;
++
++    // An abort frees the aborted frame's positions, including one loaded in
++    // this cycle, and still takes the unpacker's release of the same cycle.
+     always @(posedge clk) begin
+         if (rst) begin
+             pos_owned <= 12'd0;
+             pos_loaded_newest <= 12'd0;
+         end else begin
+             if (frame_abort) begin
+-                pos_owned <= pos_owned & ~pos_loaded_newest;
++                pos_owned <= pos_owned & ~pos_loaded_newest & ~pos_release_mask;
+             end else begin
+-                pos_owned <= (pos_owned | (pos_loaded ? (12'd1 << pos_loaded_index) : 12'd0)) & ~(pos_unpacked ? (12'd1 << pos_unpacked_index) : 12'd0);
++                pos_owned <= (pos_owned | pos_load_mask) & ~pos_release_mask;
+             end
+             if (frame_accept) begin
+                 pos_loaded_newest <= 12'd0;
+             end else if (pos_loaded) begin
+-                pos_loaded_newest <= pos_loaded_newest | (12'd1 << pos_loaded_index);
++                pos_loaded_newest <= pos_loaded_newest | pos_load_mask;
+             end
+         end
+     end
+diff --git a/rtl/ldpc_ring_node.v b/rtl/ldpc_ring_node.v
+index b2d136f..464a38a 100644
+--- a/rtl/ldpc_ring_node.v
++++ b/rtl/ldpc_ring_node.v
+@@ -1,7 +1,8 @@
+ // Register ring node with the offset and the counter snapshot crossing to and from clk.
+ // A packet is collected bit by bit and, when its 30th bit arrives, loaded changed or unchanged
+ // into the output shift register, so every bit leaves exactly 30 ring_clk cycles after it came.
+-// One four-phase handshake carries the offset to clk and a counter snapshot back, over and over.
++// After a ring reset the node frames again only behind 29 zero bits, so it never starts on a
++// data bit. One four-phase handshake carries the offset to clk and a counter snapshot back.
+ module ldpc_ring_node #(
+     parameter CNU_COUNT = 4
+ ) (
+@@ -26,6 +27,27 @@ module ldpc_ring_node #(
+ 
+     localparam [15:0] ID_VALUE = 16'h4C00 + 16'(CNU_COUNT);
+ 
++    // Last 29 bits sampled, in reset too
++    reg [28:0] recent_bits;
++
++    always @(posedge ring_clk) begin
++        recent_bits <= {recent_bits[27:0], ring_in};
++    end
++
++    // A packet can hold at most 28 zeros between its start bit and a later 1, so a 1 after
++    // 29 zeros is a start bit. Until the node has seen that after a reset, a 1 may be the
++    // middle of a packet that began before or during the reset, and it is not framed.
++    reg  framing;
++    wire quiet = (recent_bits == 29'd0);
++
++    always @(posedge ring_clk) begin
++        if (ring_rst) begin
++            framing <= 1'b0;
++        end else if (quiet) begin
++            framing <= 1'b1;
++        end
++    end
++
+     // Packet collection
+     reg        receiving;
+     reg [4:0]  bit_count;
+@@ -40,7 +62,7 @@ module ldpc_ring_node #(
+             packet_bits <= 29'd0;
+         end else begin
+             if (!receiving) begin
+-                if (ring_in) begin
++                if (ring_in & (framing | quiet)) begin
+                     receiving <= 1'b1;
+                     bit_count <= 5'd1;
+                     packet_bits <= {1'b1, 28'd0};
+@@ -104,13 +126,13 @@ module ldpc_ring_node #(
+         end
+     end
+ 
+-    // Output shift register
++    // Output shift register. It has no reset and keeps shifting zeros in through a ring reset,
++    // so a packet that has begun to leave goes out whole instead of being cut into a shorter
++    // one that the zeros behind it would complete. It is all zeros from the 30th reset edge on.
+     reg [29:0] out_shift;
+ 
+     always @(posedge ring_clk) begin
+-        if (ring_rst) begin
+-            out_shift <= 30'd0;
+-        end else if (last_bit) begin
++        if (last_bit & !ring_rst) begin
+             out_shift <= packet_out;
+         end else begin
+             out_shift <= {1'b0, out_shift[29:1]};
+@@ -165,21 +187,37 @@ module ldpc_ring_node #(
+         .q   (acknowledge_ring)
+     );
+ 
++    // A clk reset lowers the acknowledge only once the request has fallen, as the handshake
++    // would. Cut earlier, a short reset gives a low pulse that the ring side can take as the
++    // end of its handshake, after which the two sides stay one request apart.
+     always @(posedge clk) begin
+         if (rst) begin
+-            acknowledge <= 1'b0;
++            acknowledge <= acknowledge & request_clk;
+             offset_clk <= 2'd1;
+         end else if (request_clk & !acknowledge) begin
+             acknowledge <= 1'b1;
+             offset_clk <= offset_held;
+-        end else if (!request_clk & acknowledge) begin
++        end else if (!request_clk) begin
+             acknowledge <= 1'b0;
+         end
+     end
+ 
+-    // Snapshot registers hold still while the ring copies them, so no reset
++    // A request that is still high after a clk reset is answered without a new snapshot, so the
++    // ring side finishes that handshake with the one from before the reset. The snapshot loads
++    // again only for a request raised after the request was seen low.
++    reg request_fresh;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            request_fresh <= 1'b0;
++        end else if (!request_clk) begin
++            request_fresh <= 1'b1;
++        end
++    end
++
++    // Snapshot registers hold still while the ring copies them, and through a clk reset
+     always @(posedge clk) begin
+-        if (request_clk & !acknowledge) begin
++        if (!rst & request_fresh & request_clk & !acknowledge) begin
+             snap_frames_decoded <= frames_decoded;
+             snap_frames_converged <= frames_converged;
+             snap_frames_dropped <= frames_dropped;
