@@ -95,9 +95,8 @@ First review
      - A clk reset during a counter read could corrupt the ring's snapshot.
      - medium
      - Held crossing registers have no reset; beats in reset are dropped and
-       not counted. The snapshot loads only for a request raised after the
-       acknowledge was low, and a clk reset lowers the acknowledge only after
-       the request falls.
+       not counted. The snapshot loads only while the acknowledge is low, and
+       a clk reset lowers the acknowledge only after the request falls.
      - Timed testbench ``tb/ldpc_ring_handshake_tb.sv`` (``make
        handshake_race``): the ring node with both synchronizers at clk
        677.9 ps and ring_clk 5 ns, a 4-cycle clk reset swept over 60 ns in

@@ -502,12 +502,15 @@ from its load until the request has fallen and risen again.
 
 A ring reset returns the request to 0 and the exchange restarts. A clk reset
 lowers the acknowledge only once the synchronized request has fallen, and
-never raises it. Cut at once, the acknowledge of a short reset is a pulse that
-the ring side may take as the end of its handshake, after which the two sides
-stay one request apart. After a clk reset a request that is still high is
-acknowledged without a new snapshot, because the ring side may be copying the
-old one, and the snapshot loads again with the next request. Reads return the
-snapshot from before the reset until then.
+never raises it. The snapshot loads only while the acknowledge is low, so an
+acknowledge that the reset leaves high keeps the snapshot still while the ring
+side may be copying it, and the ring side finishes that handshake with the
+snapshot from before the reset. Cut at once, the acknowledge would let the
+snapshot reload under the ring side's copy, and the low pulse of a short reset
+could be taken by the ring side as the end of its handshake, after which the
+two sides stay one request apart. No handshake is answered while ``rst_n`` is
+low, so reads return the snapshot from before the reset until the first
+snapshot after it.
 
 ============  ==========================================================
 mode          case analysis

@@ -112,4 +112,4 @@ reason = "the offset is held on ring_clk while the request is high, and clk load
 scheme = "qualified"
 from = ["u_ring_node.snap_*"]
 to = ["u_ring_node.copy_*"]
-reason = "the counter snapshot loads on clk only when a request raised after the acknowledge was low is answered, and holds until that request has fallen and risen again, also through a clk reset, which lowers the acknowledge only after the request falls; ring_clk copies it only when the synchronized acknowledge is seen, at least two ring_clk edges after the load"
+reason = "the counter snapshot loads on clk only while the acknowledge is low, and a clk reset lowers the acknowledge only after the request falls, so the snapshot holds from the acknowledge until the ring side has dropped its request; ring_clk copies it only when the synchronized acknowledge is seen, at least two ring_clk edges after the load"

@@ -32,7 +32,7 @@ index 7d30b5a..8863371 100644
          end
      end
 diff --git a/rtl/ldpc_ring_node.v b/rtl/ldpc_ring_node.v
-index b2d136f..464a38a 100644
+index b2d136f..e8ec1cf 100644
 --- a/rtl/ldpc_ring_node.v
 +++ b/rtl/ldpc_ring_node.v
 @@ -1,7 +1,8 @@
@@ -100,13 +100,14 @@ index b2d136f..464a38a 100644
              out_shift <= packet_out;
          end else begin
              out_shift <= {1'b0, out_shift[29:1]};
-@@ -165,21 +187,37 @@ module ldpc_ring_node #(
+@@ -165,19 +187,24 @@ module ldpc_ring_node #(
          .q   (acknowledge_ring)
      );
  
 +    // A clk reset lowers the acknowledge only once the request has fallen, as the handshake
-+    // would. Cut earlier, a short reset gives a low pulse that the ring side can take as the
-+    // end of its handshake, after which the two sides stay one request apart.
++    // would. Cut earlier, the snapshot reloads while the ring side may still copy it, and a
++    // short reset gives a low pulse that the ring side can take as the end of its handshake,
++    // after which the two sides stay one request apart.
      always @(posedge clk) begin
          if (rst) begin
 -            acknowledge <= 1'b0;
@@ -122,23 +123,8 @@ index b2d136f..464a38a 100644
      end
  
 -    // Snapshot registers hold still while the ring copies them, so no reset
-+    // A request that is still high after a clk reset is answered without a new snapshot, so the
-+    // ring side finishes that handshake with the one from before the reset. The snapshot loads
-+    // again only for a request raised after the request was seen low.
-+    reg request_fresh;
-+
-+    always @(posedge clk) begin
-+        if (rst) begin
-+            request_fresh <= 1'b0;
-+        end else if (!request_clk) begin
-+            request_fresh <= 1'b1;
-+        end
-+    end
-+
-+    // Snapshot registers hold still while the ring copies them, and through a clk reset
++    // The snapshot loads only while the acknowledge is low, so it holds still from the ring
++    // side's first sight of the acknowledge until its request falls, through a clk reset too
      always @(posedge clk) begin
--        if (request_clk & !acknowledge) begin
-+        if (!rst & request_fresh & request_clk & !acknowledge) begin
+         if (request_clk & !acknowledge) begin
              snap_frames_decoded <= frames_decoded;
-             snap_frames_converged <= frames_converged;
-             snap_frames_dropped <= frames_dropped;
