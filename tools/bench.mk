@@ -3,6 +3,7 @@
 #
 #   make bench            every run in Verilator
 #   make bench4 SEED=N    every run in poppy, four states
+#   make handshake_race   the counter snapshot crossing swept against clk resets, in poppy
 
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_TOP := ldpc_tile_tb
@@ -11,7 +12,7 @@ BENCH_DIR := $(BUILD)/bench
 PERIOD_NS := 0.6779
 SEED ?= 1
 
-.PHONY: bench bench4
+.PHONY: bench bench4 handshake_race
 
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_FILES) rtl/ldpc_shift_table.vh
 	@mkdir -p $(BENCH_DIR)/obj
@@ -37,3 +38,15 @@ bench4: $(BENCH_DIR)/files4.f
 	    +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$run.4state.log 2>&1 || status=1; \
 	  echo "$$run: $$(tail -1 $(BENCH_DIR)/$$run.4state.log)"; \
 	done; exit $$status
+
+# HANDSHAKE_RTL points the unit at another copy of the RTL
+HANDSHAKE_RTL ?= rtl
+HANDSHAKE_FILES := tb/ldpc_ring_handshake_tb.sv $(addprefix $(HANDSHAKE_RTL)/,ldpc_sync.v ldpc_reset_sync.v ldpc_ring_node.v)
+
+handshake_race: $(HANDSHAKE_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@status=0; timeout 600 poppy sim $(HANDSHAKE_FILES) --top ldpc_ring_handshake_tb --seed $(SEED) --threads 2 \
+	  > $(BENCH_DIR)/handshake_race.log 2>&1 || status=1; \
+	  line=$$(grep -E '^HANDSHAKE (PASS|FAIL)' $(BENCH_DIR)/handshake_race.log | tail -1); \
+	  echo "$${line:-HANDSHAKE FAIL: no summary, see $(BENCH_DIR)/handshake_race.log}"; \
+	  echo "$$line" | grep -q '^HANDSHAKE PASS' || status=1; exit $$status
