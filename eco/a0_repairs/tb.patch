@@ -1,0 +1,444 @@
+diff --git a/tb/ldpc_ring_handshake_tb.sv b/tb/ldpc_ring_handshake_tb.sv
+new file mode 100644
+index 0000000..f11d4aa
+--- /dev/null
++++ b/tb/ldpc_ring_handshake_tb.sv
+@@ -0,0 +1,194 @@
++// Timed check of the counter snapshot crossing against clk resets
++`timescale 1ns/10fs
++
++module ldpc_ring_handshake_tb;
++
++  localparam real CLK_PERIOD_NS = 0.6779;
++  localparam real RING_PERIOD_NS = 5.0;
++  localparam real RING_PHASE_NS = 1.37;
++  localparam int RESET_CYCLES = 4;
++  localparam int STEPS = 600;
++  localparam real STEP_NS = 0.1;
++  localparam real RECOVERY_NS = 120.0;
++
++  // A handshake round is two passes through each synchronizer: at most three
++  // clk and three ring_clk edges each way, about 34 ns. A reset adds its four
++  // clk cycles, the two release edges and at most one more round, so 12
++  // ring_clk cycles between copies means the handshake has stopped.
++  localparam real COPY_GAP_LIMIT_NS = 12 * RING_PERIOD_NS;
++
++  logic clk = 1'b0;
++  logic ring_clk = 1'b0;
++  logic rst_n = 1'b0;
++  logic ring_rst_n = 1'b0;
++  wire rst;
++  wire ring_rst;
++  wire ring_out;
++  wire [1:0] offset_clk;
++
++  // Counters as the tile keeps them: cleared by the clk reset, here counting every cycle
++  logic [15:0] count = 16'd0;
++
++  always @(posedge clk)
++    if (rst)
++      count <= 16'd0;
++    else
++      count <= count + 16'd1;
++
++  ldpc_reset_sync u_rst_sync (
++    .clk      (clk),
++    .rst_n_in (rst_n),
++    .rst_out  (rst)
++  );
++
++  ldpc_reset_sync u_ring_rst_sync (
++    .clk      (ring_clk),
++    .rst_n_in (ring_rst_n),
++    .rst_out  (ring_rst)
++  );
++
++  ldpc_ring_node #(
++    .CNU_COUNT (4)
++  ) dut (
++    .ring_clk         (ring_clk),
++    .ring_rst         (ring_rst),
++    .ring_in          (1'b0),
++    .ring_out         (ring_out),
++    .clk              (clk),
++    .rst              (rst),
++    .offset_clk       (offset_clk),
++    .frames_decoded   (count),
++    .frames_converged (count ^ 16'h5A5A),
++    .frames_dropped   (count + 16'd3),
++    .beats_dropped    (~count),
++    .hazard_count     ({count[7:0], count[15:8]}),
++    .saturation_count (count ^ 16'hA5A5),
++    .syndrome         (count[13:0]),
++    .last_status      (count ^ 16'h0F0F)
++  );
++
++  // Clocks, asynchronous to each other
++  initial forever #(CLK_PERIOD_NS * 0.5) clk = ~clk;
++
++  initial begin
++    #(RING_PHASE_NS);
++    forever #(RING_PERIOD_NS * 0.5) ring_clk = ~ring_clk;
++  end
++
++  // Snapshot and copy, as the ring side reads them
++  wire [125:0] snapshot = {dut.snap_frames_decoded, dut.snap_frames_converged, dut.snap_frames_dropped,
++                           dut.snap_beats_dropped, dut.snap_hazard_count, dut.snap_saturation_count,
++                           dut.snap_syndrome, dut.snap_last_status};
++  wire [125:0] copy = {dut.copy_frames_decoded, dut.copy_frames_converged, dut.copy_frames_dropped,
++                       dut.copy_beats_dropped, dut.copy_hazard_count, dut.copy_saturation_count,
++                       dut.copy_syndrome, dut.copy_last_status};
++
++  realtime snapshot_change = -1000.0;
++  realtime copy_edge = -1000.0;
++  realtime gap_ns;
++  realtime close_min = 1000.0;
++  realtime close_max = 0.0;
++  realtime copy_gap_max = 0.0;
++  bit monitoring = 1'b0;
++  bit step_close = 1'b0;
++  int close_steps = 0;
++  int close_copies = 0;
++  int stalls = 0;
++  int read_faults = 0;
++  int copies = 0;
++  int steps_run = 0;
++
++  function automatic void close_copy(input realtime gap);
++    close_copies++;
++    step_close = 1'b1;
++    if (gap < close_min)
++      close_min = gap;
++    if (gap > close_max)
++      close_max = gap;
++  endfunction
++
++  // Every load that changes the snapshot, against a copy in the same time step
++  always @(snapshot) begin
++    snapshot_change = $realtime;
++    if (monitoring && copy_edge == $realtime)
++      close_copy(0.0);
++  end
++
++  // Copy edges, with the enable as it stands before the edge
++  always @(posedge ring_clk) begin
++    if (!ring_rst && dut.request && dut.acknowledge_ring) begin
++      if (monitoring) begin
++        gap_ns = $realtime - snapshot_change;
++        if (gap_ns < CLK_PERIOD_NS && snapshot_change != $realtime)
++          close_copy(gap_ns);
++        if ($realtime - copy_edge > copy_gap_max)
++          copy_gap_max = $realtime - copy_edge;
++      end
++      copy_edge = $realtime;
++      copies++;
++    end
++  end
++
++  // Handshake stopped
++  always @(posedge ring_clk)
++    if (monitoring && $realtime - copy_edge > COPY_GAP_LIMIT_NS) begin
++      stalls++;
++      copy_edge = $realtime;
++    end
++
++  // While rst_n is low a copy may only finish the handshake that was open
++  // before the reset, so reads return the snapshot from before it
++  logic [125:0] snapshot_before;
++
++  always @(negedge rst_n)
++    snapshot_before = snapshot;
++
++  always @(posedge ring_clk)
++    if (monitoring && !rst_n && !ring_rst && dut.request && dut.acknowledge_ring && snapshot !== snapshot_before)
++      read_faults++;
++
++  initial begin
++    // Both resets, long enough for both clocks
++    #(RING_PERIOD_NS * 64);
++    ring_rst_n = 1'b1;
++    rst_n = 1'b1;
++    #(RECOVERY_NS);
++    monitoring = 1'b1;
++
++    for (int step = 0; step < STEPS; step++) begin
++      steps_run = step;
++      step_close = 1'b0;
++      fork : request_wait
++        @(posedge dut.request);
++        #(COPY_GAP_LIMIT_NS);
++      join_any
++      disable request_wait;
++      if (!dut.request)
++        break;
++      #(step * STEP_NS);
++      rst_n = 1'b0;
++      #(RESET_CYCLES * CLK_PERIOD_NS);
++      rst_n = 1'b1;
++      #(RECOVERY_NS);
++      if (step_close)
++        close_steps++;
++      steps_run = step + 1;
++    end
++
++    if (steps_run != STEPS)
++      stalls++;
++    if (close_copies == 0)
++      close_min = 0.0;
++    if (close_steps == 0 && stalls == 0 && read_faults == 0)
++      $display("HANDSHAKE PASS: %0d clk resets, no copy within %0.1f ps of a snapshot change, %0d copies, longest gap %0.1f ns",
++               STEPS, CLK_PERIOD_NS * 1000.0, copies, copy_gap_max);
++    else begin
++      $display("HANDSHAKE FAIL: %0d of %0d clk resets run, %0d with a copy %0.0f to %0.0f ps after a snapshot change (%0d copies), %0d stalls over %0.0f ns, %0d reads changed in reset",
++               steps_run, STEPS, close_steps, close_min * 1000.0, close_max * 1000.0, close_copies, stalls,
++               COPY_GAP_LIMIT_NS, read_faults);
++      $error("handshake race");
++    end
++    $finish;
++  end
++
++endmodule
+diff --git a/tb/ldpc_tile_tb.sv b/tb/ldpc_tile_tb.sv
+index c8735a8..df6b571 100644
+--- a/tb/ldpc_tile_tb.sv
++++ b/tb/ldpc_tile_tb.sv
+@@ -16,6 +16,8 @@ module ldpc_tile_tb;
+   // No frame finishes before the end of global slot 7
+   localparam int EARLIEST_FINISH = FIRST_SWEEP + 8 * SLOT_CYCLES;
+   localparam int RESET_CYCLES = 4;
++  localparam int RING_RESET_CYCLES = 60;
++  localparam int RING_DRAIN_EDGES = 30;
+   localparam int RING_DELAY = 30;
+   localparam int RING_BITS = 30;
+   localparam int SNAPSHOT_AGE = 40;
+@@ -788,7 +790,8 @@ module ldpc_tile_tb;
+   int transmit_id = 0;
+   longint transmit_start_edge = 0;
+   realtime transmit_start_time = 0;
+-  bit ring_reset_seen = 1'b0;
++  int ring_reset_edges = 0;
++  logic raw_bits[$];
+ 
+   function automatic packet_t make_packet(input bit write, input int hops, input int address,
+                                           input logic [15:0] data, input bit done = 1'b0);
+@@ -903,24 +906,29 @@ module ldpc_tile_tb;
+       ring_release_edges <= ring_release_edges + 1;
+   end
+ 
++  // A packet whose last bit the node took before the reset leaves whole; one
++  // still arriving is lost
+   always @(posedge ring_clk) begin : ring_reset_model
+     if (!ring_rst_n) begin
+-      ring_reset_seen <= 1'b1;
++      ring_reset_edges <= ring_reset_edges + 1;
+       ring_control = 1;
+       ring_control_time = $realtime;
+       ring_release_time = $realtime;
+-      while (returns.size() > 0) begin
+-        finish_packet(returns[0].id, returns[0].packet, 1'b1);
+-        void'(returns.pop_front());
+-      end
++      for (int i = returns.size() - 1; i >= 0; i--)
++        if (returns[i].landing > $realtime - 0.001) begin
++          finish_packet(returns[i].id, returns[i].packet, 1'b1);
++          returns.delete(i);
++        end
+     end else begin
+-      ring_reset_seen <= 1'b0;
++      ring_reset_edges <= 0;
+     end
+   end
+ 
+   always @(negedge ring_clk) begin : ring_transmitter
+     ring_in = 1'b0;
+-    if (!ring_rst_n) begin
++    if (raw_bits.size() > 0) begin
++      ring_in = raw_bits.pop_front();
++    end else if (!ring_rst_n) begin
+       if (transmit_active) begin
+         finish_packet(transmit_id, transmit_packet, 1'b1);
+         transmit_active = 1'b0;
+@@ -955,14 +963,10 @@ module ldpc_tile_tb;
+ 
+   always @(negedge ring_clk) begin : ring_monitor
+     ring_monitor_edge = ring_edge_count + 1;
++    if (checking && ring_reset_edges >= RING_DRAIN_EDGES && ring_out !== 1'b0)
++      fail($sformatf("ring_out %b at edge %0d of a ring reset", ring_out, ring_reset_edges));
+     if (!checking) begin
+       receive_active = 1'b0;
+-    end else if (ring_reset_seen) begin
+-      if (ring_out !== 1'b0)
+-        fail("ring_out not 0 in ring reset");
+-      receive_active = 1'b0;
+-    end else if (!ring_rst_n) begin
+-      receive_active = 1'b0;
+     end else if (receive_active) begin
+       receive_bits[receive_count] = ring_out;
+       receive_count++;
+@@ -1057,11 +1061,14 @@ module ldpc_tile_tb;
+     release_edge = edge_count;
+   endtask
+ 
+-  task automatic ring_reset();
+-    @(posedge ring_clk);
+-    #(ring_period_ns * 0.4ns);
++  // The shortest ring reset, from now or from 0.4 of a period after the next edge
++  task automatic ring_reset(input bit at_once = 1'b0);
++    if (!at_once) begin
++      @(posedge ring_clk);
++      #(ring_period_ns * 0.4ns);
++    end
+     ring_rst_n = 1'b0;
+-    repeat (RESET_CYCLES) @(posedge ring_clk);
++    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+     #(ring_period_ns * 0.4ns);
+     ring_rst_n = 1'b1;
+   endtask
+@@ -1077,7 +1084,7 @@ module ldpc_tile_tb;
+     #(clk_period_ns * RESET_CYCLES * 1ns);
+     rst_n = 1'b1;
+     release_edge = edge_count;
+-    #((ring_period_ns - clk_period_ns) * RESET_CYCLES * 1ns);
++    #((ring_period_ns * RING_RESET_CYCLES - clk_period_ns * RESET_CYCLES) * 1ns);
+     ring_rst_n = 1'b1;
+   endtask
+ 
+@@ -1362,16 +1369,63 @@ module ldpc_tile_tb;
+   // decode normally. After an idle input the loader completes positions 0, 1
+   // and 10 six cycles after their last beat, so the gap lands there for those
+   // positions.
++  //
++  // That frame then hands over to a chain of frames, each followed by one cut
++  // in the cycle in which the unpacker releases position k of the frame before
++  // (cycle 17,073 + E(k) of its timeline, E(k) = 39 (k + 1) for k < 10, then
++  // 420 and 450), and the frame after the cut must decode normally.
++  // +release_case=N runs the chain's case N alone.
++  localparam int RELEASE_CASES = 4;
++  localparam int RELEASE_CYCLE = 17073;
++
++  function automatic int release_end(input int position);
++    return (position < 10) ? 39 * (position + 1) : (position == 10) ? 420 : 450;
++  endfunction
++
+   task automatic test_abort_load();
+     longint start;
++    longint decoded;
++    longint cut;
+     int position;
++    int only_case;
++    int positions [0:RELEASE_CASES-1] = '{2, 10, 11, 6};
++    int extra_spacing [0:RELEASE_CASES-1] = '{0, 0, 150, 40};
++    bit by_sof [0:RELEASE_CASES-1] = '{1'b0, 1'b1, 1'b0, 1'b1};
++    int frames [0:RELEASE_CASES-1];
++    int beat;
++    string cause;
+     position = 1;
++    only_case = -1;
+     void'($value$plusargs("position=%d", position));
++    void'($value$plusargs("release_case=%d", only_case));
+     load_set(SET_WORKLOAD);
+     load_set(SET_SATURATE);
++    load_set(SET_CONVERGE);
++    frames[0] = set_frame(SET_WORKLOAD, 4);
++    frames[1] = set_frame(SET_WORKLOAD, 5);
++    frames[2] = set_frame(SET_CONVERGE, 2);
++    frames[3] = set_frame(SET_SATURATE, 0);
+     start = edge_count + 40;
+     schedule_frame(set_frame(SET_WORKLOAD, 0), start, POSITION_BEATS * (position + 1) + 6);
+-    schedule_frame(set_frame(SET_SATURATE, 1), start + SPACING);
++    decoded = start + SPACING;
++    schedule_frame(set_frame(SET_SATURATE, 1), decoded);
++
++    // Cuts at a position release of the frame before
++    for (int i = 0; i < RELEASE_CASES; i++) begin
++      if (only_case >= 0 && i != only_case)
++        continue;
++      cut = decoded + SPACING + extra_spacing[i];
++      beat = RELEASE_CYCLE + release_end(positions[i]) - int'(cut - decoded);
++      cause = by_sof[i] ? "in_sof" : "gap";
++      note($sformatf("%s at beat %0d of the frame at cycle %0d, as position %0d of the frame at cycle %0d is released",
++                     cause, beat, cut, positions[i], decoded));
++      if (by_sof[i])
++        schedule_frame(set_frame(SET_WORKLOAD, 0), cut, -1, beat);
++      else
++        schedule_frame(set_frame(SET_WORKLOAD, 0), cut, beat);
++      decoded = cut + SPACING;
++      schedule_frame(frames[i], decoded);
++    end
+     end_run();
+   endtask
+ 
+@@ -1487,9 +1541,54 @@ module ldpc_tile_tb;
+     ring_check(REG_CONTROL);
+     wait_ring(SETTLE_RING_CYCLES);
+     check_registers();
++    ring_reset_in_passing();
++    ring_reset_while_leaving();
+     end_run();
+   endtask
+ 
++  // A read for a tile 53 hops on passes while the node leaves reset, whose
++  // last edge samples packet bit 3. Its bits 6 to 29 and six zeros would read
++  // as write(CONTROL, 3) with hops 0. The packet is lost, CONTROL stays 1
++  // and nothing comes out.
++  task automatic ring_reset_in_passing();
++    packet_t packet;
++    ring_idle();
++    packet = make_packet(1'b0, 53, REG_ID, 16'd196);
++    fork
++      ring_reset();
++      begin
++        wait (!ring_rst_n);
++        repeat (RING_RESET_CYCLES - 4) @(posedge ring_clk);
++        for (int i = 0; i < RING_BITS; i++)
++          raw_bits.push_back(packet[i]);
++      end
++    join
++    wait (raw_bits.size() == 0);
++    wait_ring(2 * RING_BITS);
++    ring_check(REG_CONTROL);
++    if (ring_control != 1)
++      fail("bench: CONTROL not at its reset value");
++  endtask
++
++  // A write for the next tile is leaving when the ring reset falls between
++  // edges 42 and 43 of its timeline: it must leave whole or not at all.
++  task automatic ring_reset_while_leaving();
++    int id;
++    bit lost;
++    packet_t result;
++    ring_idle();
++    wait_ring(RING_BITS);
++    ring_post(make_packet(1'b1, 1, REG_CONTROL, 16'h0003), id);
++    wait (transmit_active && transmit_id == id);
++    while (ring_edge_count < transmit_start_edge + 42)
++      @(negedge ring_clk);
++    ring_reset(1'b1);
++    ring_wait(id, result, lost);
++    if (lost)
++      fail("ring packet leaving the node lost to a ring reset");
++    ring_check(REG_CONTROL);
++  endtask
++
+   task automatic test_reset_both();
+     longint start;
+     longint assert_edge;
+@@ -1612,7 +1711,8 @@ module ldpc_tile_tb;
+       settled_known[i] = 1'b1;
+     end
+     case (test_name)
+-      "sets", "reset_ring", "abort_load": watchdog_ns = 40000;
++      "sets", "reset_ring": watchdog_ns = 40000;
++      "abort_load": watchdog_ns = 120000;
+       "workload": watchdog_ns = 50000;
+       "reset_clk": watchdog_ns = 80000;
+       default: watchdog_ns = 60000;
+@@ -1620,7 +1720,7 @@ module ldpc_tile_tb;
+     clocks_started = 1'b1;
+ 
+     // Both resets from time 0, long enough for both clocks
+-    repeat (6) @(posedge ring_clk);
++    repeat (RING_RESET_CYCLES + 2) @(posedge ring_clk);
+     #(ring_period_ns * 0.4ns);
+     ring_rst_n = 1'b1;
+     @(posedge clk);
