@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views scan_check check_cts final_checks power_sources signoff FORCE
+.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout eco_equivalence eco_checks scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -156,25 +156,91 @@ $(LAYOUT_DIR)/ldpc_tile_final.gds: $(LAYOUT_DIR)/ldpc_tile_final.odb $(FLOW_DIR)
 
 gds: $(LAYOUT_DIR)/ldpc_tile_final.gds
 
-# Hand-off views of the final tile: abstract LEF and a timing model for each
-# corner, each corner in a session of its own. Their constraints leave out the
-# driving cell of the inputs, which the chip supplies.
-VIEW_DIR := $(LAYOUT_DIR)/views
+
+# A0 repairs
+# The frozen sources stay as they are. The repairs are the patches in
+# eco/a0_repairs, applied to a copy of the project, in which the bench and
+# the handshake check run and the repaired RTL is synthesized. The sign-off
+# of the repaired tile reads the copy through a design file whose paths
+# lead into it.
+ECO_NAME := a0_repairs
+ECO_DIR := $(abspath $(BUILD))/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_BUILD := $(ECO_DIR)/build
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_REL := $(BUILD)/eco/$(ECO_NAME)
+
+# The copy is made again only when the content of the project changes, so
+# that runs inside it are not pulled from under them.
+ECO_FILES = find . -path ./build -prune -o -path ./.git -prune -o -type f -print0 | sort -z
+
+eco_src: $(ECO_DIR)/src.sha
+
+$(ECO_DIR)/src.sha: FORCE
+	@mkdir -p $(ECO_DIR)
+	@$(ECO_FILES) | xargs -0 sha256sum | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@ && test -d $(ECO_SRC); then rm $@.new; else \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_BUILD) && \
+	  $(ECO_FILES) | xargs -0 cp --parents -t $(ECO_SRC) && \
+	  for patch in $(sort $(wildcard eco/$(ECO_NAME)/*.patch)); do \
+	    echo "eco: applying $$patch"; \
+	    patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	  done && \
+	  python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_REL)/src > $(ECO_DIR)/design.json && \
+	  mv $@.new $@; fi
+
+eco_bench: eco_src
+	$(MAKE) -C $(ECO_SRC) bench handshake_race BUILD=$(ECO_BUILD)
+
+eco_synth: eco_src
+	$(MAKE) -C $(ECO_SRC) synth BUILD=$(ECO_BUILD)
+
+# The repairs drawn as gates on the final A0 database
+$(ECO_LAYOUT)/ldpc_tile_eco.sha: $(LAYOUT_DIR)/ldpc_tile_final.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco_a0_repairs.tcl $(ECO_ROUTED_REPAIR) $(LAYOUT_DIR)/ldpc_tile_final.sha)
+$(ECO_LAYOUT)/ldpc_tile_eco.odb: $(ECO_LAYOUT)/ldpc_tile_eco.sha
+	@mkdir -p $(ECO_LAYOUT)/logs
+	ECO_BASE=$(LAYOUT_DIR)/ldpc_tile_final.odb LAYOUT_DIR=$(ECO_LAYOUT) \
+	/usr/bin/time -f 'ldpc_tile_eco: %e s, %M kB' -o $(ECO_LAYOUT)/logs/ldpc_tile_eco.time \
+	  $(PNR_RUN) $(FLOW_DIR)/eco_a0_repairs.tcl 2>&1 | tee $(ECO_LAYOUT)/logs/ldpc_tile_eco.log > /dev/null
+	@cat $(ECO_LAYOUT)/logs/ldpc_tile_eco.time
+
+$(ECO_LAYOUT)/ldpc_tile_eco.gds: $(ECO_LAYOUT)/ldpc_tile_eco.odb $(FLOW_DIR)/gds_merge.py design.json
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py $(ECO_LAYOUT)/ldpc_tile_eco.def $@
+
+eco_layout: $(ECO_LAYOUT)/ldpc_tile_eco.gds
+
+# Hand-off views of the tile as delivered, with the A0 repairs: abstract LEF
+# and a timing model for each corner, each corner in a session of its own.
+# Their constraints leave out the driving cell of the inputs, which the chip
+# supplies.
+VIEW_DIR := $(ECO_LAYOUT)/views
 VIEW_SDC := $(VIEW_DIR)/$(DESIGN)_views.sdc
 
-$(VIEW_DIR)/views.sha: $(LAYOUT_DIR)/ldpc_tile_final.odb FORCE
-	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/views.tcl $(LAYOUT_DIR)/ldpc_tile_final.sha)
+$(VIEW_DIR)/views.sha: $(ECO_LAYOUT)/ldpc_tile_eco.odb FORCE
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/views.tcl $(ECO_LAYOUT)/ldpc_tile_eco.sha)
 $(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/views.sha
 	grep -v '^set_driving_cell' flow/constraints/$(DESIGN).sdc > $(VIEW_SDC)
 	@for corner in slow typical fast; do \
 	  echo "views: $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) SDC_FILE=$(VIEW_SDC) \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_SOURCE=$(ECO_LAYOUT)/ldpc_tile_eco SDC_FILE=$(VIEW_SDC) \
 	    $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	  test -s $(VIEW_DIR)/$(DESIGN)_$$corner.lib || { echo "views: no $$corner model"; exit 1; }; \
 	done
 
 views: $(VIEW_DIR)/$(DESIGN).lef
+
+# The ECO netlist against the repaired RTL, and the own checks on it
+eco_equivalence: eco_src $(ECO_LAYOUT)/ldpc_tile_eco.odb
+	$(MAKE) -C $(ECO_SRC) equivalence BUILD=$(ECO_BUILD) EQ_NETLIST=$(ECO_LAYOUT)/ldpc_tile_eco.v \
+	  EQ_NAME=eco EQ_SCAN=1 EQ_STAGES=$(abspath $(SYNTH_DIR))/stages THREADS=$(THREADS)
+
+eco_checks: $(ECO_LAYOUT)/ldpc_tile_eco.odb
+	scripts/scan_shift_check --netlist $(ECO_LAYOUT)/ldpc_tile_eco.v --map $(LAYOUT_DIR)/scan_chains.txt \
+	  --work $(BUILD)/scan_shift/ldpc_tile_eco --threads $(THREADS)
+	python3 scripts/check_vt_share.py $(ECO_LAYOUT)/ldpc_tile_eco.def
+	python3 scripts/check_hold_buffers.py $(ECO_LAYOUT)/ldpc_tile_eco.def
 
 # Own checks: scan shift through every chain, SLVT share, hold-buffer area
 SCAN_STAGE ?= 8_scan_chains

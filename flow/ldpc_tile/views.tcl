@@ -6,8 +6,9 @@ set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 
 set ::clock_tree_built 1
-open_stage ldpc_tile_final
-read_spef [stage_file ldpc_tile_final spef]
+read_db $::env(VIEW_SOURCE).odb
+apply_session_settings
+read_spef $::env(VIEW_SOURCE).spef
 
 # The SDC of this session has no driving cell on the inputs, so the model's
 # arcs start at the pins and the chip adds its own drivers once.
