@@ -1,18 +1,12 @@
 # Sign-off settings of the tile that every configuration of it shares:
-# the design, its layout files, memories, inserted scan ports, allowances,
-# port budgets of the shift mode and the crossings. The configurations add
+# memories, inserted scan ports, allowances, port budgets of the shift mode
+# and the crossings. The configurations add the design, its layout files and
 # their modes.
 
-design = "design.json"
 # The routed tile has about 260,000 cells and 270,000 nets: the router's
 # checker alone ran past its stock time-out on it, so every tool's time-out
 # is four times the stock one.
 patience = 4
-
-[files]
-synth = "build/synth/ldpc_tile.v"
-def = "build/layout/ldpc_tile_final.def"
-gds = "build/layout/ldpc_tile_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -1,4 +1,11 @@
+# Revision A0 as frozen, laid out by make gds
 include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml", "signoff/ldpc_tile.common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/ldpc_tile.v"
+def = "build/layout/ldpc_tile_final.def"
+gds = "build/layout/ldpc_tile_final.gds"
 
 # Both modes at the slow, typical and fast corners
 [[mode]]

@@ -7,6 +7,12 @@
 # items are those of ldpc_tile.
 name = "ldpc_tile"
 include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml", "signoff/ldpc_tile.common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/ldpc_tile.v"
+def = "build/layout/ldpc_tile_final.def"
+gds = "build/layout/ldpc_tile_final.gds"
 
 [[mode]]
 name = "func"

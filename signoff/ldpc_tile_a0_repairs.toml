@@ -1,0 +1,26 @@
+# The tile with the A0 repairs: the patched RTL of eco/a0_repairs, laid out
+# by make eco_layout as a gate ECO on the final A0 database. Same limits and
+# settings as ldpc_tile.toml.
+name = "ldpc_tile"
+include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml", "signoff/ldpc_tile.common.toml"]
+design = "build/eco/a0_repairs/design.json"
+
+[files]
+synth = "build/eco/a0_repairs/build/synth/ldpc_tile.v"
+def = "build/eco/a0_repairs/layout/ldpc_tile_eco.def"
+gds = "build/eco/a0_repairs/layout/ldpc_tile_eco.gds"
+
+[frozen]
+start = "build/layout/ldpc_tile_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring_node._1617_", "eco_recent_bits_*", "eco_framing"]
+reason = "the ECO removes the acknowledge's old next-state gate, which lost its only load, and clocks 30 new ring-domain registers from the leaf net of the node's receiving register"
+
+# Both modes at the slow, typical and fast corners
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ldpc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ldpc_tile_shift.sdc"]
