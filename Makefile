@@ -170,9 +170,10 @@ ECO_BUILD := $(ECO_DIR)/build
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_REL := $(BUILD)/eco/$(ECO_NAME)
 
-# The copy is made again only when the content of the project changes, so
-# that runs inside it are not pulled from under them.
-ECO_FILES = find . -path ./build -prune -o -path ./.git -prune -o -type f -print0 | sort -z
+# The copy holds what builds and tests the design, and is made again only
+# when that content changes, so that runs inside it are not pulled from
+# under them.
+ECO_FILES = find Makefile design.json rtl tb tests tools flow scripts model eco -type f -print0 | sort -z
 
 eco_src: $(ECO_DIR)/src.sha
 
