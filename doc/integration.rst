@@ -63,15 +63,16 @@ on VSS for the tile alone (``runs/signoff_07.rst``), which leaves the chip
 Views
 -----
 
-``make gds`` builds the final layout under ``build/layout/``: the GDS
-(``ldpc_tile_final.gds``), the final netlist (``ldpc_tile_final.v``) and its
-extracted parasitics (``ldpc_tile_final.spef``). ``make views`` then writes
-the abstract LEF (``views/ldpc_tile.lef``) and one Liberty timing model for
-each corner (``views/ldpc_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``)
-from that database. The LEF blocks every layer that the tile uses over its
-whole area and keeps the pins and the M9 supply straps. Each model is written
-in a session with its corner alone, from the functional constraints without
-the inputs' driving cell, so the chip adds its own drivers once. A model's
-area is the sum of the tile's cell areas, not its outline. The tile's
+The tile is delivered with the A0 repairs. ``make eco_layout`` builds it
+under ``build/eco/a0_repairs/layout/``: the GDS (``ldpc_tile_eco.gds``), the
+final netlist (``ldpc_tile_eco.v``) and its extracted parasitics
+(``ldpc_tile_eco.spef``). ``make views`` then writes the abstract LEF
+(``views/ldpc_tile.lef``) and one Liberty timing model for each corner
+(``views/ldpc_tile_slow.lib``, ``_typical.lib`` and ``_fast.lib``) from that
+database. The LEF blocks every layer that the tile uses over its whole area
+and keeps the pins and the M9 supply straps. Each model is written in a
+session with its corner alone, from the functional constraints without the
+inputs' driving cell, so the chip adds its own drivers once. A model's area
+is the sum of the tile's cell areas, not its outline. The tile's
 constraints are ``flow/constraints/ldpc_tile_func.sdc`` and
 ``ldpc_tile_shift.sdc``.

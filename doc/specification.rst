@@ -22,6 +22,13 @@ floorplan with it. A later change to ``rtl/`` needs a reason from a sign-off
 report, a review or a failing test, which its commit message and a record in
 ``runs/`` name.
 
+Three faults found after the A0 layout are mended by the A0 repairs, which
+this document describes as part of the design. They are a patch on the
+frozen RTL and bench (``eco/a0_repairs``), and are laid out as gates on the
+final A0 database (``flow/ldpc_tile/eco_a0_repairs.tcl``), so ``rtl/`` and
+``make gds`` still give A0 and ``make eco_layout`` gives the repaired tile
+(``runs/route_15.rst``).
+
 Sizing
 ------
 

@@ -28,6 +28,8 @@ route_11 (14)       ECO         -3.5       -0.014      +10.2     0 (12)    0    
 route_12 (17)       power ECO   -5.8       -0.233      +10.2     0 (12)    0        156,075       route_12.rst
 route_13 (19)       ECO         +4.3       0           +10.2     0 (12)    0        156,075       route_13.rst
 route_14 (20)       ECO         +5.0       0           +10.2     0 (12)    0        156,075       route_13.rst
+route_15 (22)       routed      -116.6     -103.5      +8.5      n/a       n/a      157,190       route_15.rst
+eco_01 (23)         gate ECO    +5.0       0           +10.2     0 (12)    0        156,075       route_15.rst
 rewrite_01 (6)      clock tree  -140.7     -186.7      +1.3      n/a       n/a      157,313       rewrite_01.rst
 signoff_01          sign-off    open       open        open      open      open     156,020 (4)   signoff_01.rst
 signoff_02          sign-off    -23.3      -3.75       +9.6      n/a       0 (8)    156,075       signoff_02.rst
@@ -60,3 +62,5 @@ signoff_08 (21)     sign-off    +1.3       0           +10.2     n/a       0    
 (19) Route 12's routing; the ECO stage lays the straps before its repair and ends with the router's routed repair.
 (20) As route 13, with 701 hold buffers taken off ends short of setup before the routed repair.
 (21) Route 14 judged in groups side by side; slack, electrical, corners, DRC, LVS, grid, power and IR pass; clocks and routing had not ended at the landing limit, and gate simulation was not run (reasons in the record).
+(22) The mended RTL synthesized and laid out anew with route 14's scripts, before the ECO stage; not kept.
+(23) The A0 repairs as 143 gates on route 14's final database; the cells are those of route 14's synthesis.
