@@ -16,8 +16,5 @@ design["inc"] = [lead(path) for path in design["inc"]]
 bench = design["bench"]
 for key in ("files", "inc", "data"):
     bench[key] = [lead(path) for path in bench.get(key, [])]
-for key in ("spec", "model"):
-    if design.get(key):
-        design[key] = lead(design[key])
 json.dump(design, sys.stdout, indent=2)
 print()
