@@ -63,4 +63,4 @@ signoff_08 (21)     sign-off    +1.3       0           +10.2     n/a       0    
 (20) As route 13, with 701 hold buffers taken off ends short of setup before the routed repair.
 (21) Route 14 judged in groups side by side; slack, electrical, corners, DRC, LVS, grid, power and IR pass; clocks and routing had not ended at the landing limit, and gate simulation was not run (reasons in the record).
 (22) The mended RTL synthesized and laid out anew with route 14's scripts, before the ECO stage; not kept.
-(23) The A0 repairs as 143 gates on route 14's final database; the cells are those of route 14's synthesis.
+(23) The A0 repairs as 172 cells on route 14's final database; the cells are those of route 14's synthesis.

@@ -53,8 +53,8 @@ on route 14 instead, and ``rtl/`` went back to the frozen RTL.
 ECO 01: the mends as gates on route 14
 --------------------------------------
 
-Run: ``make eco_layout THREADS=8`` on commit ``ac58871``, from route 14's
-final database. ``flow/ldpc_tile/eco_a0_repairs.tcl`` puts the new logic
+Run: ``make eco_layout THREADS=8``, from route 14's final database; the
+figures are those of the stage as committed after ``d8c2f09``. ``flow/ldpc_tile/eco_a0_repairs.tcl`` puts the new logic
 behind the registers whose next state changes:
 
 * ``pos_owned[k]``: an AND with "the unpacker does not release position k
@@ -64,12 +64,15 @@ behind the registers whose next state changes:
   its old next-state gate is removed;
 * ``out_shift[0]`` to ``[28]``: an OR that passes ``out_shift[i + 1]`` in
   a ring reset (NOR2 and OR2 each);
-* the last 29 sampled ring bits in new registers, stored in alternating
-  polarity so that each takes the previous one's QN, their zero test, the
-  framing register and the gate on the node's input.
+* the last 29 sampled ring bits in new registers, each fed through an
+  inverter from the previous one's QN so that it holds its bit, their zero
+  test, the framing register and the gate on the node's input. The new
+  registers take the names that synthesis gives the RTL's registers
+  (``u_ring_node.recent_bits[k]$_DFF_P_``, ``u_ring_node.framing$_SDFF_PP0_``),
+  so that the equivalence checks pair them.
 
-143 cells are added and one is removed. Only the new cells are placed (25
-of them moved up to 9.5 um to a free site), the 226 nets whose pins changed
+172 cells are added and one is removed. Only the new cells are placed (33
+of them moved up to 8.4 um to a free site), the 255 nets whose pins changed
 are routed again with the others kept, and the routed repair of the main
 ECO stage, finding two pins over their capacitance limit, inserts 15
 buffers in 12 nets and resizes 8 cells.
@@ -81,7 +84,7 @@ setup WNS (SS), layout timer      +5.0          +5.0
 setup TNS (ns)                    0             0
 hold WNS (FF)                     +10.2         +10.2
 router violations                 0             0
-stage time                        276 s         108 s (8 threads, 6.6 GB)
+stage time                        276 s         about 110 s (8 threads, 6.6 GB)
 ================================  ============  ============
 
 An extraction straight after the router's patches read the clk reset

@@ -13,7 +13,7 @@ gds = "build/eco/a0_repairs/layout/ldpc_tile_eco.gds"
 [frozen]
 start = "build/layout/ldpc_tile_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_node._1617_", "eco_recent_bits_*", "eco_framing"]
+except = ["u_ring_node._1617_", "u_ring_node.recent_bits*", "u_ring_node.framing*"]
 reason = "the ECO removes the acknowledge's old next-state gate, which lost its only load, and clocks 30 new ring-domain registers from the leaf net of the node's receiving register"
 
 [[mode]]

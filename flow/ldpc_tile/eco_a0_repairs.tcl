@@ -67,11 +67,13 @@ proc pin_net {name pin} {
 }
 
 # A new cell placed at a reference cell, its output on a new net. Inputs are
-# pairs of pin and net.
+# pairs of pin and net. A new register takes the name that synthesis gives
+# the RTL's register, so that the equivalence check pairs it.
 set new_cells {}
 proc add_cell {master name near inputs} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_$name]
+  set inst_name [expr {[string match u_* $name] ? $name : "eco_$name"}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
   if {$inst eq "NULL"} {
     error "eco: cannot create $master eco_$name"
   }
@@ -87,7 +89,7 @@ proc add_cell {master name near inputs} {
 
 proc gate {master name near inputs} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block eco_${name}_net]
+  set net [odb::dbNet_create $block eco_[regsub -all {[^A-Za-z0-9_]} $name _]_net]
   set inst [add_cell $master $name $near $inputs]
   set output [expr {[string match DFF* $master] ? "QN" : "Y"}]
   [$inst findITerm $output] connect $net
@@ -162,38 +164,31 @@ foreach iterm [$ring_in_n getITerms] {
   }
 }
 
-# Last 29 bits sampled, in reset too. The first register takes the inverted
-# input, and each passes its QN on, so the stored polarity alternates: the
-# even registers give bit k at QN, the odd ones its complement.
+# Last 29 bits sampled, in reset too, each register holding its bit: the
+# first takes the node's input through an inverter, and each of the others
+# its predecessor's QN through one. Every QN is then a bit's complement, and
+# the bits are all zero when every QN is high.
 set previous $ring_in_n
 for {set bit 0} {$bit < 29} {incr bit} {
-  set recent($bit) [gate DFFHQNx1_ASAP7_75t_L recent_bits_$bit $receiving [list D $previous CLK $ring_clock]]
+  set data [gate INVx1_ASAP7_75t_R recent_bits_d_$bit $receiving [list A $previous]]
+  set recent($bit) [gate DFFHQNx1_ASAP7_75t_L "u_ring_node.recent_bits\[$bit\]\$_DFF_P_" $receiving \
+    [list D $data CLK $ring_clock]]
   set previous $recent($bit)
 }
-set even_groups {{0 2 4 6 8} {10 12 14 16 18} {20 22 24 26 28}}
-set odd_groups {{1 3 5 7 9} {11 13 15 17 19} {21 23 25 27}}
-set ones {}
-foreach group $even_groups part {0 1 2} {
-  set inputs {}
-  foreach bit $group pin [lrange {A B C D E} 0 [llength $group]-1] {
-    lappend inputs $pin $recent($bit)
-  }
-  lappend ones [gate OR5x1_ASAP7_75t_R recent_even_$part $receiving $inputs]
-}
-set even_zero [gate NOR3x1_ASAP7_75t_R recent_even_zero $receiving [list A [lindex $ones 0] B [lindex $ones 1] C [lindex $ones 2]]]
 set highs {}
-foreach group $odd_groups part {0 1 2} master {AND5x1_ASAP7_75t_R AND5x1_ASAP7_75t_R AND4x1_ASAP7_75t_R} {
+foreach group {{0 1 2 3 4} {5 6 7 8 9} {10 11 12 13 14} {15 16 17 18 19} {20 21 22 23 24} {25 26 27 28}} part {0 1 2 3 4 5} {
   set inputs {}
   foreach bit $group pin [lrange {A B C D E} 0 [llength $group]-1] {
     lappend inputs $pin $recent($bit)
   }
-  lappend highs [gate $master recent_odd_$part $receiving $inputs]
+  lappend highs [gate [expr {[llength $group] == 5 ? "AND5x1_ASAP7_75t_R" : "AND4x1_ASAP7_75t_R"}] recent_zero_$part $receiving $inputs]
 }
-set odd_zero [gate AND3x1_ASAP7_75t_R recent_odd_zero $receiving [list A [lindex $highs 0] B [lindex $highs 1] C [lindex $highs 2]]]
-set quiet_n [gate NAND2x1_ASAP7_75t_R quiet_n $receiving [list A $even_zero B $odd_zero]]
+set low_zero [gate AND3x1_ASAP7_75t_R recent_zero_low $receiving [list A [lindex $highs 0] B [lindex $highs 1] C [lindex $highs 2]]]
+set high_zero [gate AND3x1_ASAP7_75t_R recent_zero_high $receiving [list A [lindex $highs 3] B [lindex $highs 4] C [lindex $highs 5]]]
+set quiet_n [gate NAND2x1_ASAP7_75t_R quiet_n $receiving [list A $low_zero B $high_zero]]
 
 # framing: next = !ring_rst & (quiet | framing), kept as its complement at QN
-set framing [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] eco_framing]
+set framing [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] {u_ring_node.framing$_SDFF_PP0_}]
 set framing_qn [odb::dbNet_create $block eco_framing_net]
 [$framing findITerm QN] connect $framing_qn
 [$framing findITerm CLK] connect $ring_clock
