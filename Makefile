@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout eco_equivalence eco_checks scan_check check_cts final_checks power_sources signoff FORCE
+.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout eco_equivalence eco_checks eco_signoff scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -236,6 +236,11 @@ views: $(VIEW_DIR)/$(DESIGN).lef
 eco_equivalence: eco_src $(ECO_LAYOUT)/ldpc_tile_eco.odb
 	$(MAKE) -C $(ECO_SRC) equivalence BUILD=$(ECO_BUILD) EQ_NETLIST=$(ECO_LAYOUT)/ldpc_tile_eco.v \
 	  EQ_NAME=eco EQ_SCAN=1 EQ_STAGES=$(abspath $(SYNTH_DIR))/stages THREADS=$(THREADS)
+
+# Whole sign-off of the repaired tile, with the own checks on it
+eco_signoff: eco_layout eco_synth
+	$(MAKE) eco_checks
+	signoff run signoff/$(DESIGN)_a0_repairs.toml --out $(BUILD)/signoff/$(DESIGN)_a0_repairs
 
 eco_checks: $(ECO_LAYOUT)/ldpc_tile_eco.odb
 	scripts/scan_shift_check --netlist $(ECO_LAYOUT)/ldpc_tile_eco.v --map $(LAYOUT_DIR)/scan_chains.txt \
