@@ -68,7 +68,10 @@ proc pin_net {name pin} {
 
 # A new cell placed at a reference cell, its output on a new net. Inputs are
 # pairs of pin and net. A new register takes the name that synthesis gives
-# the RTL's register, so that the equivalence check pairs it.
+# the RTL's register, so that the equivalence check pairs it, with its
+# brackets escaped as the database holds the names read from the netlist:
+# unescaped, the DEF writes them as bus bits and the extracted parasitics
+# name registers that the netlist lacks.
 set new_cells {}
 proc add_cell {master name near inputs} {
   set block [ord::get_db_block]
@@ -171,7 +174,7 @@ foreach iterm [$ring_in_n getITerms] {
 set previous $ring_in_n
 for {set bit 0} {$bit < 29} {incr bit} {
   set data [gate INVx1_ASAP7_75t_R recent_bits_d_$bit $receiving [list A $previous]]
-  set recent($bit) [gate DFFHQNx1_ASAP7_75t_L "u_ring_node.recent_bits\[$bit\]\$_DFF_P_" $receiving \
+  set recent($bit) [gate DFFHQNx1_ASAP7_75t_L "u_ring_node.recent_bits\\\[$bit\\\]\$_DFF_P_" $receiving \
     [list D $data CLK $ring_clock]]
   set previous $recent($bit)
 }
