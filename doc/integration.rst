@@ -56,9 +56,9 @@ The tile draws its power through M9 from a regular bump array at 43.2 um per
 rail, VDD and VSS staggered (``scripts/bump_sources.py`` gives the points).
 Each SRAM macro is taken as 1.8 mW for IR analysis. The requirements allow 3%
 of static drop per rail in all, shared between the chip and the tile. On
-route 12 the sign-off's IR script, run by hand, reads 1.78% on VDD and 1.46%
-on VSS for the tile alone (``runs/signoff_07.rst``), which leaves the chip
-1.2 points of each rail.
+the repaired tile the sign-off reads 1.80% on VDD and 1.46% on VSS for the
+tile alone, at 379 mW on the workload (``runs/signoff_09.rst``), which leaves
+the chip 1.2 points of each rail.
 
 Views
 -----

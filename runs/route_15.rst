@@ -15,15 +15,15 @@ Run: ``make gds THREADS=8`` with the mends in ``rtl/`` and the floorplan
 typed in at the frozen outline (the flow of commit ``c541562``). Every
 stage's script was that of route 14.
 
-================================  ============  ============
-figure                            route 14      route 15
-================================  ============  ============
-synthesized cells                 156,075       157,190
-placement, WNS / TNS (ns)         -8.5 / -0.011 -27.5 / -2.22
-after the clock tree              -0.5 / -0.001 -100.7 / -82.9
-routed, before the ECO stage      -35.4 / -5.18 -116.6 / -103.5
-hold at FF after the clock tree   +6.2          +6.1
-================================  ============  ============
+================================  ===============  ===============
+figure                            route 14         route 15
+================================  ===============  ===============
+synthesized cells                 156,075          157,190
+placement, WNS / TNS (ns)         -8.5 / -0.011    -27.5 / -2.22
+after the clock tree              -0.5 / -0.001    -100.7 / -82.9
+routed, before the ECO stage      -35.4 / -5.18    -116.6 / -103.5
+hold at FF after the clock tree   +6.2             +6.1
+================================  ===============  ===============
 
 Synthesis changed more than the ring node and the arbiter: the two pipelines
 and the edge memory came out about 1,600 cells larger, with the same clock
