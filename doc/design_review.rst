@@ -97,8 +97,9 @@ First review
      - Held crossing registers have no reset; beats in reset are dropped and
        not counted. The snapshot loads only while the acknowledge is low, and
        a clk reset lowers the acknowledge only after the request falls.
-     - Timed testbench ``tb/ldpc_ring_handshake_tb.sv`` (``make
-       handshake_race``): the ring node with both synchronizers at clk
+     - Timed testbench ``tb/ldpc_ring_handshake_tb.sv`` of the A0 repairs
+       (``make eco_bench`` runs it as ``make handshake_race`` in the
+       repaired copy): the ring node with both synchronizers at clk
        677.9 ps and ring_clk 5 ns, a 4-cycle clk reset swept over 60 ns in
        100 ps steps; it fails on a copy within one clk period of a snapshot
        change, or on a stopped handshake.
