@@ -191,6 +191,19 @@ reset_ring, abort_load, reset_clk, reset_both and workload; the same
 harness on the A0 netlist failed reset_ring on the three ring cases. It was
 not repeated on the final form.
 
+Clean clone
+-----------
+
+A clean clone of commit ``4cda978`` ran ``make gds``, ``make eco_layout``,
+``make views`` and ``make eco_checks`` at the landing check's thread counts:
+its A0 DEF (from COMPONENTS on) and its ECO DEF and netlist equal those
+judged above byte for byte, the views were written and the own checks
+passed. ``make eco_synth`` and then the frozen check alone
+(``signoff/ldpc_tile_a0_repairs.toml --only frozen``) passed there too,
+7 of 7 items in 485 s. ``make eco_bench`` and ``make eco_synth`` had passed
+on a clean clone of ``28c7d85``. The landing check as a whole was not
+rehearsed.
+
 Not judged on this layout, and why
 ----------------------------------
 
