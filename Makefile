@@ -145,7 +145,7 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 
 # Timing ECO on the routed tile, fill and the final database
 $(LAYOUT_DIR)/ldpc_tile_final.sha: $(LAYOUT_DIR)/5_2_route.odb FORCE
-	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/top_straps.tcl $(FLOW_DIR)/pdn_grid.tcl $(ECO_ROUTED_REPAIR) $(LAYOUT_DIR)/5_2_route.sha)
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/top_straps.tcl $(FLOW_DIR)/pdn_grid.tcl $(ECO_ROUTED_REPAIR) $(LAYOUT_DIR)/5_2_route.sha)
 $(LAYOUT_DIR)/ldpc_tile_final.odb: $(LAYOUT_DIR)/ldpc_tile_final.sha
 	$(call layout_stage,ldpc_tile_final,eco)
 
@@ -198,7 +198,7 @@ eco_synth: eco_src
 
 # The repairs drawn as gates on the final A0 database
 $(ECO_LAYOUT)/ldpc_tile_eco.sha: $(LAYOUT_DIR)/ldpc_tile_final.odb FORCE
-	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco_a0_repairs.tcl $(ECO_ROUTED_REPAIR) $(LAYOUT_DIR)/ldpc_tile_final.sha)
+	$(call stamp,$@,$(LAYOUT_COMMON) $(FLOW_DIR)/eco_a0_repairs.tcl $(FLOW_DIR)/eco_common.tcl $(ECO_ROUTED_REPAIR) $(LAYOUT_DIR)/ldpc_tile_final.sha)
 $(ECO_LAYOUT)/ldpc_tile_eco.odb: $(ECO_LAYOUT)/ldpc_tile_eco.sha
 	@mkdir -p $(ECO_LAYOUT)/logs
 	ECO_BASE=$(LAYOUT_DIR)/ldpc_tile_final.odb LAYOUT_DIR=$(ECO_LAYOUT) \

@@ -13,41 +13,8 @@ set block [ord::get_db_block]
 set reports [file join $::env(LAYOUT_DIR) reports]
 file mkdir $reports
 
-set ::clock_tree_built 1
-set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "flow/constraints/ldpc_tile_func.sdc"}]
-proc read_constraints {} {
-  read_sdc $::func_sdc
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-}
+source [file join [file dirname [info script]] eco_common.tcl]
 read_constraints
-
-set rcx_rules $platform_dir/rcx_patterns.rules
-proc extract_wires {name} {
-  set spef [stage_file $name spef]
-  extract_parasitics -ext_model_file $::rcx_rules
-  write_spef $spef
-  read_spef $spef
-}
-
-# Pins of every signal net, with their places, so that the nets that the
-# ECO touches can be found afterwards
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
 
 # Netlist edits
 proc instance {name} {
@@ -78,7 +45,7 @@ proc add_cell {master name near inputs} {
   set inst_name [expr {[string match u_* $name] ? $name : "eco_$name"}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
   if {$inst eq "NULL"} {
-    error "eco: cannot create $master eco_$name"
+    error "eco: cannot create $master $inst_name"
   }
   lassign [[instance $near] getLocation] x y
   $inst setLocation $x $y
@@ -191,14 +158,9 @@ set high_zero [gate AND3x1_ASAP7_75t_R recent_zero_high $receiving [list A [lind
 set quiet_n [gate NAND2x1_ASAP7_75t_R quiet_n $receiving [list A $low_zero B $high_zero]]
 
 # framing: next = !ring_rst & (quiet | framing), kept as its complement at QN
-set framing [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] {u_ring_node.framing$_SDFF_PP0_}]
+set framing [add_cell DFFHQNx1_ASAP7_75t_L {u_ring_node.framing$_SDFF_PP0_} $receiving [list CLK $ring_clock]]
 set framing_qn [odb::dbNet_create $block eco_framing_net]
 [$framing findITerm QN] connect $framing_qn
-[$framing findITerm CLK] connect $ring_clock
-lassign [[instance $receiving] getLocation] x y
-$framing setLocation $x $y
-$framing setPlacementStatus PLACED
-lappend new_cells $framing
 set framing_next [gate AOI21x1_ASAP7_75t_R framing_next $receiving [list A1 $quiet_n A2 $framing_qn B $ring_rst]]
 [$framing findITerm D] connect $framing_next
 
