@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout eco_equivalence eco_checks eco_signoff scan_check check_cts final_checks power_sources signoff FORCE
+.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout picture_eco eco_equivalence eco_checks eco_signoff scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -210,6 +210,15 @@ $(ECO_LAYOUT)/ldpc_tile_eco.gds: $(ECO_LAYOUT)/ldpc_tile_eco.odb $(FLOW_DIR)/gds
 	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py $(ECO_LAYOUT)/ldpc_tile_eco.def $@
 
 eco_layout: $(ECO_LAYOUT)/ldpc_tile_eco.gds
+
+# Picture of the repaired tile, committed as doc/layout.png
+$(ECO_LAYOUT)/ldpc_tile_eco.png: $(ECO_LAYOUT)/ldpc_tile_eco.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(ECO_LAYOUT)/ldpc_tile_eco.def PICTURE_PNG=$@ \
+	PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl \
+	  > $(ECO_LAYOUT)/logs/picture.log 2>&1
+
+picture_eco: $(ECO_LAYOUT)/ldpc_tile_eco.png
 
 # Hand-off views of the tile as delivered, with the A0 repairs: abstract LEF
 # and a timing model for each corner, each corner in a session of its own.

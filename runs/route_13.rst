@@ -119,6 +119,5 @@ ECO stage                         181 s     278 s     276 s     8 threads; 6.8 t
 ================================  ========  ========  ========  ============================
 
 The sign-off's figures on route 14 are in ``runs/signoff_08.rst``.
-``make picture_routed`` on route 14's routed database draws
-``doc/layout.png`` byte for byte. The picture shows the routed database
-before the ECO, whose routing stage is that of route 10.
+``make picture_routed`` draws route 14's routed database, before the ECO;
+``doc/layout.png`` now shows the repaired tile (``runs/route_15.rst``).

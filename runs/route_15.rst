@@ -93,5 +93,6 @@ across the die, with 46 fF and 514 ps of slew, and -181.9 ps at SS; the
 database as written reads 69.5 ps on that output and +5.0 ps overall, and
 the stage no longer reports that intermediate reading.
 
-The ECO netlist against the repaired RTL, and the sign-off of the repaired
-tile, are in ``runs/signoff_09.rst``.
+``make picture_eco`` draws ``doc/layout.png`` from the ECO's final DEF, byte
+for byte. The ECO netlist against the repaired RTL, and the sign-off of the
+repaired tile, are in ``runs/signoff_09.rst``.
