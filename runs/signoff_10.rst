@@ -160,5 +160,17 @@ was 38.7 GB of 47 GB, with a 32 GB swap file that was not used. Its
 heavy sessions run one at a time: the six timing sessions ended by 2 h 5
 min, and the two audit sessions at SS (shift, then func, 24 and 28 min)
 ended the clocks, sdc, constrained and exceptions checks at 3 h 1 min; the
-routing check's re-checks of markers at its tiles' edges took the rest.
+routing check's later router sessions (``routing/tile17-*`` and
+``tile21-*``, from 2 h 50 min) took the rest.
 
+Own checks on run 2's layout
+----------------------------
+
+``make eco_bench`` (before run 2): the eight runs of the repaired bench
+pass, and the handshake check reports "HANDSHAKE PASS: 600 clk resets, no
+copy within 677.9 ps of a snapshot change, 3335 copies, longest gap 35.0
+ns". ``make eco_checks THREADS=8`` (after run 2): the scan shift through
+all 16 chains passes on the ECO netlist (3,127 cycles, 2,953,344 checks, 0
+errors), SLVT holds 19.1% of 255,054 cells (limit 25%), and hold buffers
+take 3.84% of the cell area (limit under 7%). ``make eco_equivalence`` was
+not run in this session; it stays open as in sign-off 09.
