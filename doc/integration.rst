@@ -27,8 +27,8 @@ input registers, and the collector gets the output 305 ps before its
 capturing edge. In the delivered layout the output registers of ``clk``
 are clocked 20 to 35 ps after that mean at FF, five of them 0.7 ps beyond
 the 5% of the period that the port skew limit allows; this miss is open
-(``runs/signoff_10.rst``). The ring pins have 2.5 ns of the 5 ns ring period on each
-side. Scan ports take the budgets of the functional ports of their chain's
+(``runs/signoff_10.rst``). The ring pins have 2.5 ns of the 5 ns ring
+period on each side. Scan ports take the budgets of the functional ports of their chain's
 clock. All ports are specified driven by ``BUFx2_ASAP7_75t_R`` and loaded
 with 4 fF.
 
