@@ -174,3 +174,13 @@ all 16 chains passes on the ECO netlist (3,127 cycles, 2,953,344 checks, 0
 errors), SLVT holds 19.1% of 255,054 cells (limit 25%), and hold buffers
 take 3.84% of the cell area (limit under 7%). ``make eco_equivalence`` was
 not run in this session; it stays open as in sign-off 09.
+
+Clean clone
+-----------
+
+A clean clone of commit ``2c01b4e`` ran ``.ci/run`` with an empty HOME and
+an empty environment but PATH: "CI PASS" in 68 min (the function of the
+frozen and the repaired RTL, the flow to the repaired tile and its views,
+slack at SS and FF, macros, grid, routing, frozen, the constraints in early
+runs, the own checks and the A0 netlist's equivalence, "Verdict:
+EQUIVALENT").
