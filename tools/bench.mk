@@ -4,6 +4,7 @@
 #   make bench            every run in Verilator
 #   make bench4 SEED=N    every run in poppy, four states
 #   make handshake_race   the counter snapshot crossing swept against clk resets, in poppy
+#   make ring_reset_race  the ring reset swept against a packet's last edge, in poppy
 
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=")[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_TOP := ldpc_tile_tb
@@ -12,7 +13,7 @@ BENCH_DIR := $(BUILD)/bench
 PERIOD_NS := 0.6779
 SEED ?= 1
 
-.PHONY: bench bench4 handshake_race
+.PHONY: bench bench4 handshake_race ring_reset_race
 
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_FILES) rtl/ldpc_shift_table.vh
 	@mkdir -p $(BENCH_DIR)/obj
@@ -50,3 +51,16 @@ handshake_race: $(HANDSHAKE_FILES)
 	  line=$$(grep -E '^HANDSHAKE (PASS|FAIL)' $(BENCH_DIR)/handshake_race.log | tail -1); \
 	  echo "$${line:-HANDSHAKE FAIL: no summary, see $(BENCH_DIR)/handshake_race.log}"; \
 	  echo "$$line" | grep -q '^HANDSHAKE PASS' || status=1; exit $$status
+
+# RING_RACE_RTL points the check at another copy of the RTL
+RING_RACE_RTL ?= rtl
+RING_RACE_FILES := tb/ldpc_ring_reset_race_tb.sv $(patsubst rtl/%,$(RING_RACE_RTL)/%,$(RTL_FILES)) \
+  tb/models/fakeram7_64x256.v tb/models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v
+
+ring_reset_race: $(RING_RACE_FILES)
+	@mkdir -p $(BENCH_DIR)
+	@status=0; timeout 300 poppy sim +incdir+$(RING_RACE_RTL) $(RING_RACE_FILES) --top ldpc_ring_reset_race_tb \
+	    --seed $(SEED) --threads 2 > $(BENCH_DIR)/ring_reset_race.log 2>&1 || status=1; \
+	  line=$$(grep -E '^RING RESET RACE (PASS|FAIL)' $(BENCH_DIR)/ring_reset_race.log | tail -1); \
+	  echo "$${line:-RING RESET RACE FAIL: no summary, see $(BENCH_DIR)/ring_reset_race.log}"; \
+	  echo "$$line" | grep -q '^RING RESET RACE PASS' || status=1; exit $$status
