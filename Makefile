@@ -191,7 +191,7 @@ $(ECO_DIR)/src.sha: FORCE
 	  mv $@.new $@; fi
 
 eco_bench: eco_src
-	$(MAKE) -C $(ECO_SRC) bench handshake_race BUILD=$(ECO_BUILD)
+	$(MAKE) -C $(ECO_SRC) bench handshake_race ring_reset_race BUILD=$(ECO_BUILD)
 
 eco_synth: eco_src
 	$(MAKE) -C $(ECO_SRC) synth BUILD=$(ECO_BUILD)

@@ -128,3 +128,32 @@ index b2d136f..e8ec1cf 100644
      always @(posedge clk) begin
          if (request_clk & !acknowledge) begin
              snap_frames_decoded <= frames_decoded;
+diff --git a/rtl/ldpc_tile.v b/rtl/ldpc_tile.v
+index 1c19df6..a2e4e36 100644
+--- a/rtl/ldpc_tile.v
++++ b/rtl/ldpc_tile.v
+@@ -39,12 +39,20 @@ module ldpc_tile #(
+         .rst_out  (rst)
+     );
+ 
+-    ldpc_reset_sync u_ring_rst_sync (
+-        .clk      (ring_clk),
+-        .rst_n_in (ring_rst_n),
+-        .rst_out  (ring_rst)
++    // The ring reset is synchronized in both directions. Every ring register
++    // takes it synchronously, and the node's output register keeps its content
++    // through it, so an assertion that reached them between clock edges could
++    // fall inside their setup window and load a mix of old and new bits.
++    wire ring_rst_n_synced;
++
++    ldpc_sync u_ring_rst_sync (
++        .clk (ring_clk),
++        .d   (ring_rst_n),
++        .q   (ring_rst_n_synced)
+     );
+ 
++    assign ring_rst = !ring_rst_n_synced;
++
+     // Packer and loader
+     wire         frame_accept;
+     wire         frame_abort;

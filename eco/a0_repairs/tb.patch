@@ -1,9 +1,9 @@
 diff --git a/tb/ldpc_ring_handshake_tb.sv b/tb/ldpc_ring_handshake_tb.sv
 new file mode 100644
-index 0000000..f11d4aa
+index 0000000..09adc98
 --- /dev/null
 +++ b/tb/ldpc_ring_handshake_tb.sv
-@@ -0,0 +1,194 @@
+@@ -0,0 +1,198 @@
 +// Timed check of the counter snapshot crossing against clk resets
 +`timescale 1ns/10fs
 +
@@ -47,11 +47,15 @@ index 0000000..f11d4aa
 +    .rst_out  (rst)
 +  );
 +
-+  ldpc_reset_sync u_ring_rst_sync (
-+    .clk      (ring_clk),
-+    .rst_n_in (ring_rst_n),
-+    .rst_out  (ring_rst)
++  wire ring_rst_n_synced;
++
++  ldpc_sync u_ring_rst_sync (
++    .clk (ring_clk),
++    .d   (ring_rst_n),
++    .q   (ring_rst_n_synced)
 +  );
++
++  assign ring_rst = !ring_rst_n_synced;
 +
 +  ldpc_ring_node #(
 +    .CNU_COUNT (4)
@@ -198,8 +202,288 @@ index 0000000..f11d4aa
 +  end
 +
 +endmodule
+diff --git a/tb/ldpc_ring_reset_race_tb.sv b/tb/ldpc_ring_reset_race_tb.sv
+new file mode 100644
+index 0000000..eeb236a
+--- /dev/null
++++ b/tb/ldpc_ring_reset_race_tb.sv
+@@ -0,0 +1,274 @@
++// Timed check of the ring reset against the edge that samples a packet's last bit
++`timescale 1ns/10fs
++
++module ldpc_ring_reset_race_tb;
++
++  localparam real CLK_PERIOD_NS = 0.6779;
++  localparam real RING_PERIOD_NS = 5.0;
++  localparam real RING_PHASE_NS = 1.37;
++  localparam int RESET_CYCLES = 60;
++
++  // Setup of the flops that hold out_shift after the scan swap. The largest is
++  // SDFHx1_ASAP7_75t_L, pin D, 59.8 ps at the corner of its rise table in
++  // asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib (the SLVT twins and DFFHQNx1 are
++  // below it), rounded up.
++  localparam longint SETUP_FS = 60_000;
++
++  // Point layout in ring_clk edges, counted from the edge that samples the
++  // written packet's start bit. Its 30th bit is sampled at edge 29 and it
++  // leaves at edges 30 to 59. The reset ends near edge 90, and a read of
++  // CONTROL goes in at edge 100 and comes back at edges 130 to 159.
++  localparam int LAST_BIT_EDGE = 29;
++  localparam int WRITE_OUT_EDGE = 30;
++  localparam int READ_EDGE = 100;
++  localparam int READ_OUT_EDGE = 130;
++  localparam int POINT_EDGES = 170;
++
++  logic clk = 1'b0;
++  logic rst_n = 1'b0;
++  logic ring_clk = 1'b0;
++  logic ring_rst_n = 1'b0;
++  logic ring_in = 1'b0;
++  wire ring_out;
++  wire [63:0] out_data;
++  wire out_valid;
++  wire out_sof;
++  wire [15:0] out_status;
++  wire [15:0] scan_out;
++
++  ldpc_tile dut (
++    .clk        (clk),
++    .rst_n      (rst_n),
++    .in_data    (64'd0),
++    .in_valid   (1'b0),
++    .in_sof     (1'b0),
++    .out_data   (out_data),
++    .out_valid  (out_valid),
++    .out_sof    (out_sof),
++    .out_status (out_status),
++    .ring_clk   (ring_clk),
++    .ring_rst_n (ring_rst_n),
++    .ring_in    (ring_in),
++    .ring_out   (ring_out),
++    .test_mode  (1'b0),
++    .scan_en    (1'b0),
++    .scan_in    (16'd0),
++    .scan_out   (scan_out)
++  );
++
++  // Clocks, asynchronous to each other. The clk domain stays in reset.
++  initial forever #(CLK_PERIOD_NS * 0.5) clk = ~clk;
++
++  initial begin
++    #(RING_PHASE_NS);
++    forever #(RING_PERIOD_NS * 0.5) ring_clk = ~ring_clk;
++  end
++
++  function automatic longint now_fs();
++    return longint'($realtime * 1.0e6);
++  endfunction
++
++  // Packet fields
++  function automatic logic [29:0] packet(input logic done, input logic [15:0] data, input logic [3:0] address,
++                                         input logic [6:0] hops, input logic write);
++    return {done, data, address, hops, write, 1'b1};
++  endfunction
++
++  localparam logic [3:0] CONTROL = 4'h1;
++  localparam logic [29:0] WRITE_SENT = packet(1'b0, 16'd3, CONTROL, 7'd1, 1'b1);
++  localparam logic [29:0] WRITE_PASSED = packet(1'b0, 16'd3, CONTROL, 7'd0, 1'b1);
++  localparam logic [29:0] READ_SENT = packet(1'b0, 16'd0, CONTROL, 7'd0, 1'b0);
++  localparam logic [29:0] READ_SERVED = packet(1'b1, 16'd1, CONTROL, 7'd0, 1'b0);
++
++  // Input of out_shift
++  wire [29:0] load_value = (dut.u_ring_node.last_bit & !dut.u_ring_node.ring_rst) ? dut.u_ring_node.packet_out
++                                                                                 : {1'b0, dut.u_ring_node.out_shift[29:1]};
++
++  // Every change of each bit. A change at an edge's own time stamp is made by
++  // that edge and belongs to the next cycle, so the change before it is kept too.
++  longint change_fs [30];
++  longint change_before_fs [30];
++  logic [29:0] load_seen = 'x;
++
++  always @(load_value) begin
++    for (int i = 0; i < 30; i++)
++      if (load_value[i] !== load_seen[i] && change_fs[i] != now_fs()) begin
++        change_before_fs[i] = change_fs[i];
++        change_fs[i] = now_fs();
++      end
++    load_seen = load_value;
++  end
++
++  // Setup window at every ring_clk edge
++  bit monitoring = 1'b0;
++  bit point_late = 1'b0;
++  longint point_gap_fs = 0;
++  int late_edges = 0;
++
++  always @(posedge ring_clk) begin
++    longint edge_fs;
++    longint gap_fs;
++    logic [29:0] late;
++    edge_fs = now_fs();
++    late = '0;
++    for (int i = 0; i < 30; i++) begin
++      gap_fs = edge_fs - ((change_fs[i] < edge_fs) ? change_fs[i] : change_before_fs[i]);
++      if (gap_fs < SETUP_FS) begin
++        late[i] = 1'b1;
++        if (monitoring)
++          point_gap_fs = gap_fs;
++      end
++    end
++    if (monitoring && late != '0) begin
++      late_edges++;
++      point_late = 1'b1;
++
++      // A flop whose input changed inside its setup window settles to either
++      // value, each on its own. Set those bits of out_shift at random just
++      // after the edge, so that a mixed packet shows on ring_out.
++      #0.001;
++      for (int i = 0; i < 30; i++)
++        if (late[i])
++          dut.u_ring_node.out_shift[i] = 1'($urandom_range(1, 0));
++    end
++  end
++
++  // Sweep of the ring_rst_n fall against the last-bit edge, in ps
++  localparam int OFFSET_FIRST = -200;
++  localparam int OFFSET_LAST = 200;
++
++  // One point
++  logic stream [POINT_EDGES];
++  logic samples [POINT_EDGES];
++  longint edge_times_fs [POINT_EDGES];
++  longint fall_fs;
++
++  int points = 0;
++  int failed_points = 0;
++  int left = 0;
++  int late_points = 0;
++  int late_first = 0;
++  int late_last = 0;
++  int changed = 0;
++  int lost = 0;
++  int read_errors = 0;
++  int stray_bits = 0;
++
++  function automatic logic [29:0] window(input int first);
++    logic [29:0] bits;
++    for (int i = 0; i < 30; i++)
++      bits[i] = samples[first + i];
++    return bits;
++  endfunction
++
++  task automatic run_point(input int offset_ps);
++    logic [29:0] written;
++    logic [29:0] read;
++    bit must_leave;
++    int strays;
++    string problems;
++
++    for (int k = 0; k < POINT_EDGES; k++)
++      stream[k] = 1'b0;
++    for (int i = 0; i < 30; i++) begin
++      stream[i] = WRITE_SENT[i];
++      stream[READ_EDGE + i] = READ_SENT[i];
++    end
++    point_late = 1'b0;
++
++    // Called at a falling edge, half a cycle before edge 0
++    fork
++      begin : driver
++        for (int k = 0; k < POINT_EDGES; k++) begin
++          ring_in = stream[k];
++          @(negedge ring_clk);
++        end
++      end
++      begin : sampler
++        for (int k = 0; k < POINT_EDGES; k++) begin
++          @(posedge ring_clk);
++          samples[k] = ring_out;
++          edge_times_fs[k] = now_fs();
++        end
++      end
++      begin : ring_reset
++        #(RING_PERIOD_NS * (LAST_BIT_EDGE + 0.5) + offset_ps * 0.001);
++        ring_rst_n = 1'b0;
++        fall_fs = now_fs();
++        repeat (RESET_CYCLES) @(posedge ring_clk);
++        @(negedge ring_clk);
++        ring_rst_n = 1'b1;
++      end
++    join
++
++    // A packet whose 30th bit is sampled at the first or second edge that
++    // samples ring_rst_n low still leaves whole, so here it must leave once
++    // ring_rst_n falls after edge 27.
++    must_leave = (fall_fs > edge_times_fs[LAST_BIT_EDGE - 2]);
++
++    written = window(WRITE_OUT_EDGE);
++    read = window(READ_OUT_EDGE);
++    strays = 0;
++    for (int k = 0; k < POINT_EDGES; k++)
++      if (samples[k] !== 1'b0 && !(k >= WRITE_OUT_EDGE && k < WRITE_OUT_EDGE + 30)
++          && !(k >= READ_OUT_EDGE && k < READ_OUT_EDGE + 30))
++        strays++;
++
++    problems = "";
++    points++;
++    if (point_late) begin
++      late_points++;
++      if (late_points == 1)
++        late_first = offset_ps;
++      late_last = offset_ps;
++      problems = {problems, $sformatf(", out_shift input changed %0.2f ps before an edge", point_gap_fs * 0.001)};
++    end
++    if (written === WRITE_PASSED) begin
++      left++;
++    end else if (written === 30'd0) begin
++      if (must_leave) begin
++        lost++;
++        problems = {problems, ", packet lost"};
++      end
++    end else begin
++      changed++;
++      problems = {problems, $sformatf(", packet left as %08h instead of %08h", written, WRITE_PASSED)};
++    end
++    if (read !== READ_SERVED) begin
++      read_errors++;
++      problems = {problems, $sformatf(", CONTROL read returned %08h instead of %08h", read, READ_SERVED)};
++    end
++    if (strays != 0) begin
++      stray_bits += strays;
++      problems = {problems, $sformatf(", %0d stray bits on ring_out", strays)};
++    end
++    if (problems != "") begin
++      failed_points++;
++      $display("point %0d ps%s", offset_ps, problems);
++    end
++  endtask
++
++  initial begin
++    // Power-up ring reset, long enough to empty out_shift
++    repeat (RESET_CYCLES + 4) @(posedge ring_clk);
++    @(negedge ring_clk);
++    ring_rst_n = 1'b1;
++    repeat (40) @(negedge ring_clk);
++    monitoring = 1'b1;
++
++    for (int offset = OFFSET_FIRST; offset <= OFFSET_LAST; offset++)
++      run_point(offset);
++
++    if (failed_points == 0 && points == OFFSET_LAST - OFFSET_FIRST + 1)
++      $display("RING RESET RACE PASS: %0d points, ring_rst_n falling %0d to %0d ps from the last-bit edge, packet left at %0d, no input change of out_shift within %0d ps before an edge, CONTROL read 1 after every reset",
++               points, OFFSET_FIRST, OFFSET_LAST, left, SETUP_FS / 1000);
++    else begin
++      $display("RING RESET RACE FAIL: %0d of %0d points failed, packet left at %0d; %0d points with out_shift's input changing within %0d ps before an edge (%0d edges, offsets %0d to %0d ps), %0d changed packets, %0d packets lost, %0d wrong CONTROL reads, %0d stray bits",
++               failed_points, points, left, late_points, SETUP_FS / 1000, late_edges, late_first, late_last,
++               changed, lost, read_errors, stray_bits);
++      $error("ring reset race");
++    end
++    $finish;
++  end
++
++endmodule
 diff --git a/tb/ldpc_tile_tb.sv b/tb/ldpc_tile_tb.sv
-index c8735a8..df6b571 100644
+index c8735a8..60f3006 100644
 --- a/tb/ldpc_tile_tb.sv
 +++ b/tb/ldpc_tile_tb.sv
 @@ -16,6 +16,8 @@ module ldpc_tile_tb;
@@ -221,15 +505,50 @@ index c8735a8..df6b571 100644
  
    function automatic packet_t make_packet(input bit write, input int hops, input int address,
                                            input logic [15:0] data, input bit done = 1'b0);
-@@ -903,24 +906,29 @@ module ldpc_tile_tb;
-       ring_release_edges <= ring_release_edges + 1;
-   end
+@@ -855,9 +858,24 @@ module ldpc_tile_tb;
+     ring_finished[id % 256] = 1'b1;
+   endfunction
  
-+  // A packet whose last bit the node took before the reset leaves whole; one
-+  // still arriving is lost
++  // The ring domain is in reset at every edge whose second edge before sampled
++  // ring_rst_n low, as behind the two-flop synchronizer. ring_reset_due is set
++  // while the coming rising edge is one of them.
++  logic [1:0] ring_rst_n_samples = 2'b00;
++  wire ring_reset_due = !ring_rst_n_samples[1];
++
++  always @(posedge ring_clk) begin : ring_reset_sampling
++    ring_rst_n_samples <= {ring_rst_n_samples[0], ring_rst_n};
++  end
++
+   // Node behaviour when the 30th bit arrives
+   function automatic void land_packet(input packet_t packet, input int id, input longint start_edge);
+     return_t entry;
++    // Still arriving at an edge of the reset
++    if (ring_reset_due) begin
++      finish_packet(id, packet, 1'b1);
++      return;
++    end
+     entry.packet = packet;
+     entry.due_edge = start_edge + RING_DELAY;
+     entry.id = id;
+@@ -893,40 +911,26 @@ module ldpc_tile_tb;
+     returns.push_back(entry);
+   endfunction
+ 
+-  // Ring edges since the reset released; the first two are not sampled
+-  int ring_release_edges = 0;
+-
+-  always @(posedge ring_clk) begin : ring_release_count
+-    if (!ring_rst_n)
+-      ring_release_edges <= 0;
+-    else if (ring_release_edges < 3)
+-      ring_release_edges <= ring_release_edges + 1;
+-  end
+-
++  // Edges of the reset, CONTROL back to 1
    always @(posedge ring_clk) begin : ring_reset_model
-     if (!ring_rst_n) begin
+-    if (!ring_rst_n) begin
 -      ring_reset_seen <= 1'b1;
++    if (ring_reset_due) begin
 +      ring_reset_edges <= ring_reset_edges + 1;
        ring_control = 1;
        ring_control_time = $realtime;
@@ -238,27 +557,30 @@ index c8735a8..df6b571 100644
 -        finish_packet(returns[0].id, returns[0].packet, 1'b1);
 -        void'(returns.pop_front());
 -      end
-+      for (int i = returns.size() - 1; i >= 0; i--)
-+        if (returns[i].landing > $realtime - 0.001) begin
-+          finish_packet(returns[i].id, returns[i].packet, 1'b1);
-+          returns.delete(i);
-+        end
      end else begin
 -      ring_reset_seen <= 1'b0;
 +      ring_reset_edges <= 0;
      end
    end
  
++  // The tile upstream shares the ring reset, so a packet it has begun goes out
++  // whole and none begins at an edge of the reset
    always @(negedge ring_clk) begin : ring_transmitter
      ring_in = 1'b0;
 -    if (!ring_rst_n) begin
+-      if (transmit_active) begin
+-        finish_packet(transmit_id, transmit_packet, 1'b1);
+-        transmit_active = 1'b0;
+-      end
 +    if (raw_bits.size() > 0) begin
 +      ring_in = raw_bits.pop_front();
-+    end else if (!ring_rst_n) begin
-       if (transmit_active) begin
-         finish_packet(transmit_id, transmit_packet, 1'b1);
-         transmit_active = 1'b0;
-@@ -955,14 +963,10 @@ module ldpc_tile_tb;
+     end else begin
+-      if (!transmit_active && transmit_queue.size() > 0 && ring_release_edges >= 2) begin
++      if (!transmit_active && transmit_queue.size() > 0 && !ring_reset_due) begin
+         transmit_packet = transmit_queue.pop_front();
+         transmit_id = transmit_ids.pop_front();
+         transmit_active = 1'b1;
+@@ -955,14 +959,10 @@ module ldpc_tile_tb;
  
    always @(negedge ring_clk) begin : ring_monitor
      ring_monitor_edge = ring_edge_count + 1;
@@ -275,7 +597,7 @@ index c8735a8..df6b571 100644
      end else if (receive_active) begin
        receive_bits[receive_count] = ring_out;
        receive_count++;
-@@ -1057,11 +1061,14 @@ module ldpc_tile_tb;
+@@ -1057,11 +1057,14 @@ module ldpc_tile_tb;
      release_edge = edge_count;
    endtask
  
@@ -294,7 +616,7 @@ index c8735a8..df6b571 100644
      #(ring_period_ns * 0.4ns);
      ring_rst_n = 1'b1;
    endtask
-@@ -1077,7 +1084,7 @@ module ldpc_tile_tb;
+@@ -1077,7 +1080,7 @@ module ldpc_tile_tb;
      #(clk_period_ns * RESET_CYCLES * 1ns);
      rst_n = 1'b1;
      release_edge = edge_count;
@@ -303,7 +625,7 @@ index c8735a8..df6b571 100644
      ring_rst_n = 1'b1;
    endtask
  
-@@ -1362,16 +1369,63 @@ module ldpc_tile_tb;
+@@ -1362,16 +1365,63 @@ module ldpc_tile_tb;
    // decode normally. After an idle input the loader completes positions 0, 1
    // and 10 six cycles after their last beat, so the gap lands there for those
    // positions.
@@ -368,7 +690,16 @@ index c8735a8..df6b571 100644
      end_run();
    endtask
  
-@@ -1487,9 +1541,54 @@ module ldpc_tile_tb;
+@@ -1479,7 +1529,7 @@ module ldpc_tile_tb;
+     wait_until(start + SPACING + FIRST_SWEEP + pick(300, 9000));
+     ring_post(make_packet(1'b1, 0, REG_CONTROL, 16'(other_offset)), id);
+     wait (transmit_active && transmit_id == id);
+-    wait_ring(pick(3, 27));
++    wait_ring(pick(1, 25));
+     ring_reset();
+     ring_wait(id, result, lost);
+     if (!lost)
+@@ -1487,9 +1537,54 @@ module ldpc_tile_tb;
      ring_check(REG_CONTROL);
      wait_ring(SETTLE_RING_CYCLES);
      check_registers();
@@ -377,10 +708,10 @@ index c8735a8..df6b571 100644
      end_run();
    endtask
  
-+  // A read for a tile 53 hops on passes while the node leaves reset, whose
-+  // last edge samples packet bit 3. Its bits 6 to 29 and six zeros would read
-+  // as write(CONTROL, 3) with hops 0. The packet is lost, CONTROL stays 1
-+  // and nothing comes out.
++  // A read for a tile 53 hops on passes while the node leaves reset. The last
++  // edge to sample ring_rst_n low takes packet bit 3 and the last edge of the
++  // reset bit 5. Its bits 6 to 29 and six zeros would read as write(CONTROL, 3)
++  // with hops 0. The packet is lost, CONTROL stays 1 and nothing comes out.
 +  task automatic ring_reset_in_passing();
 +    packet_t packet;
 +    ring_idle();
@@ -423,6 +754,25 @@ index c8735a8..df6b571 100644
    task automatic test_reset_both();
      longint start;
      longint assert_edge;
+@@ -1514,12 +1609,16 @@ module ldpc_tile_tb;
+       both_reset(release_edge);
+       begin
+         wait (!ring_rst_n);
+-        ring_post(make_packet(1'b0, 0, REG_ID, 16'h0), ids[0]);
+-        ring_post(make_packet(1'b0, 0, REG_CONTROL, 16'h0), ids[1]);
+         wait (rst_n);
+         schedule_burst(edge_count + 3, 1, 1'b1);
+         schedule_frame(set_frame(SET_SATURATE, 2), edge_count + 4);
+       end
++      // Posted once the reset has taken effect, so they go at the first accepted edge after it
++      begin
++        wait (ring_reset_edges > 0);
++        ring_post(make_packet(1'b0, 0, REG_ID, 16'h0), ids[0]);
++        ring_post(make_packet(1'b0, 0, REG_CONTROL, 16'h0), ids[1]);
++      end
+     join
+     $display("note %s: both resets asserted after cycle %0d of the frame timeline, clk cycle %0d",
+              test_name, release_edge - RESET_CYCLES - start, release_edge - RESET_CYCLES);
 @@ -1612,7 +1711,8 @@ module ldpc_tile_tb;
        settled_known[i] = 1'b1;
      end
