@@ -1,7 +1,8 @@
 # A0 repairs as a gate ECO on the routed A0 tile
 #
-# The three mends of eco/a0_repairs/rtl.patch are drawn here as gates on the
-# final A0 database, each after the register whose next state changes. Every
+# The four mends of eco/a0_repairs/rtl.patch are drawn here as gates on the
+# final A0 database, each after the register whose next state changes, and
+# three clock leaf buffers of the output registers are made stronger. Every
 # other cell and wire stays, so the timing and the grid of A0 hold apart from
 # the few nets touched. The ECO netlist is proved against the patched RTL.
 
@@ -205,6 +206,48 @@ proc sweep {net} {
   return $removed
 }
 puts "eco: [sweep $old_acknowledge_d] cells without a load removed"
+
+# Ring reset synchronized in both directions
+# Its two flops lose their clear and the first samples ring_rst_n, so the
+# ring registers see the reset rise only just after a ring_clk edge. The new
+# flops take the names that synthesis gives them, in the old flops' places.
+set ring_reset_input [pin_net {u_ring_rst_sync.meta$_DFF_PN0_} RESETN]
+set released {}
+foreach stage {meta stable} {
+  set old [instance "u_ring_rst_sync.$stage\$_DFF_PN0_"]
+  set connections [list CLK [pin_net [$old getName] CLK] QN [pin_net [$old getName] QN]]
+  if {$stage eq "meta"} {
+    lappend released [pin_net [$old getName] D]
+    lappend connections D $ring_reset_input
+  } else {
+    lappend connections D [pin_net [$old getName] D]
+  }
+  lappend released [pin_net [$old getName] SETN]
+  lassign [$old getLocation] x y
+  odb::dbInst_destroy $old
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L] "u_ring_rst_sync.$stage\$_DFF_P_"]
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  lappend new_cells $flop
+}
+foreach net [lsort -unique $released] {
+  puts "eco: [sweep $net] tie cells without a load removed"
+}
+
+# Clock leaves of the output registers
+# In sign-off 10 the output registers on the three leaves below
+# clkbuf_leaf_17_clk were clocked up to 34.6 ps after the mean arrival of
+# clk's sinks at FF, over the 33.9 ps port skew limit. Stronger leaf buffers
+# clock them earlier. Each resized buffer is placed again as a new cell.
+foreach leaf {clkbuf_leaf_74_clk clkbuf_leaf_77_clk clkbuf_leaf_78_clk} {
+  set buffer [instance $leaf]
+  $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+}
 puts "eco: [llength $new_cells] cells added"
 
 # Only the new cells move into legal places.
