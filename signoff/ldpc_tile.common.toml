@@ -71,18 +71,14 @@ input_ns = [0.0, 0.270]
 name = "scan_out*"
 output_ns = [0.0, 0.305]
 
-# Crossings between clk and ring_clk, all inside the ring node's handshake
+# Crossings between clk and ring_clk, all inside the ring node's handshake,
+# and the clk reset. The ring reset's crossing differs between A0 and the
+# repaired tile and stands in each one's file.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.meta", "u_rst_sync.stable"]
 reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer of the clk domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_rst_sync.meta", "u_ring_rst_sync.stable"]
-reason = "ring_rst_n is asserted asynchronously and released through the two-flop reset synchronizer of the ring_clk domain"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -8,6 +8,13 @@ def = "build/layout/ldpc_tile_final.def"
 gds = "build/layout/ldpc_tile_final.gds"
 
 # Both modes at the slow, typical and fast corners
+# The ring reset of A0
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta", "u_ring_rst_sync.stable"]
+reason = "ring_rst_n is asserted asynchronously and released through the two-flop reset synchronizer of the ring_clk domain"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/ldpc_tile_func.sdc"]
