@@ -119,14 +119,21 @@ A write to a read-only or unused address changes nothing and still sets done.
 A read of an unused address returns 0. Idle bits pass through as 0.
 
 A ring reset loses the packet that is coming into the node, but it never
-creates or changes one. ``ring_out`` keeps its value until the first rising
-edge of ``ring_clk`` at which ``ring_rst_n`` is low. From that edge on the
-output register loads nothing and shifts zeros in, so a packet that has begun
-to leave goes out whole, and ``ring_out`` is 0 from the 30th edge of the reset
-on. After power-up the first 30 bits of ``ring_out`` are unknown.
+creates or changes one. ``ring_rst_n`` is sampled at every rising edge of
+``ring_clk`` and reaches the node through two flops in both directions, so
+the node is in reset from the third edge that samples ``ring_rst_n`` low up
+to the second edge that samples it high. These are the edges of the reset.
+An edge samples ``ring_rst_n`` low if it fell at least a setup time before
+the edge, and may take either value if it fell closer. Up to the first edge
+of the reset the node works as usual, so a packet whose 30th bit is sampled
+at either of the two edges before it leaves whole. From the first edge of the
+reset on the output register loads nothing and shifts zeros in, so a packet
+that has begun to leave goes out whole, and ``ring_out`` is 0 from the 30th
+edge of the reset on. A packet still arriving at the first edge of the reset
+is lost. After power-up the first 30 bits of ``ring_out`` are unknown.
 
 Bits sampled at the first two rising edges of ``ring_clk`` after ``ring_rst_n``
-rises are ignored, while the reset synchronizer releases. From the third edge
+rises are ignored, since they are still edges of the reset. From the third edge
 on, a 1 starts a packet only if the last 29 bits sampled on ``ring_in`` were
 all 0, counting the bits sampled during the reset. Inside a packet at most 28
 zeros lie between its start bit and a later 1, so the node never starts on a
@@ -196,7 +203,11 @@ Resets
 at least 60 cycles of ``ring_clk``, each with its clock running. The ring
 reset needs 30 cycles to empty the node's output register, which has no reset,
 and 29 more so that the next node has sampled 29 zeros behind it. The resets
-may be asserted in any order and at any time.
+may be asserted in any order and at any time. A clk reset takes effect at
+the first edge of ``clk`` after ``rst_n`` falls. A ring reset takes effect at
+the third edge of ``ring_clk`` that samples ``ring_rst_n`` low, as the
+register ring above describes, because the ring node's output register keeps
+its content through the reset and must see it change only just after an edge.
 
 A reset of the clk domain alone ends every frame in flight without output,
 clears the counters and returns the clk-side offset to 1 until the ring's value

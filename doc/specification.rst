@@ -471,15 +471,25 @@ ring_clk      5 ns in func, 10 ns in      asynchronous to clk
               shift
 ============  ==========================  ======================
 
-``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Each is
-asserted asynchronously and released through a two-flop synchronizer in its own
-domain. Every other register uses the synchronized reset synchronously, so
-all but the synchronizers can be scan flops. ``rst_n`` must be held low for at
-least 4 clk cycles and ``ring_rst_n`` for at least 60 ``ring_clk`` cycles, each
-with its clock running. The ring node's output register has no reset, so after
-power-up it needs 30 cycles to empty, and the next node needs 29 more to
-sample 29 zeros behind it. Every clock gate is open while its domain is in
-reset.
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Every
+register but the synchronizers uses its domain's synchronized reset
+synchronously, so all but the synchronizers can be scan flops. ``rst_n`` is
+asserted asynchronously and released through a two-flop synchronizer.
+``ring_rst_n`` passes through a two-flop synchronizer in both directions, so
+the ring registers see their reset change only just after a ``ring_clk``
+edge. The ring node's output register keeps its content through a reset and
+loads under it, and an assertion between edges could fall inside its setup
+window and leave a mix of a packet and the shifted bits. In the clk domain the
+registers without reset that a reset holds (the lanes' plan registers and the
+check-node pipelines' control fields) are read only behind valid bits that
+the reset clears, and the counter snapshot loads only under the handshake, so
+``rst_n`` keeps its asynchronous assertion.
+
+``rst_n`` must be held low for at least 4 clk cycles and ``ring_rst_n`` for at
+least 60 ``ring_clk`` cycles, each with its clock running. The ring node's
+output register has no reset, so after power-up it needs 30 cycles to empty,
+and the next node needs 29 more to sample 29 zeros behind it. Every clock gate
+is open while its domain is in reset.
 
 A reset of the clk domain alone ends every frame in flight without output,
 clears the clk-side counters and sets the clk-side offset to 1 until the next
