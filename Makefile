@@ -25,7 +25,7 @@ export LAYOUT_DIR NETLIST SDC_FILE RTL_DIR THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout picture_eco eco_equivalence eco_checks eco_signoff scan_check check_cts final_checks power_sources signoff FORCE
+.PHONY: reset_cones all synth floorplan place picture picture_routed check_floorplan cts route eco gds views eco_src eco_bench eco_synth eco_layout picture_eco eco_equivalence eco_checks eco_signoff scan_check check_cts final_checks power_sources signoff FORCE
 
 all: place
 
@@ -256,6 +256,27 @@ eco_checks: $(ECO_LAYOUT)/ldpc_tile_eco.odb
 	  --work $(BUILD)/scan_shift/ldpc_tile_eco --threads $(THREADS)
 	python3 scripts/check_vt_share.py $(ECO_LAYOUT)/ldpc_tile_eco.def
 	python3 scripts/check_hold_buffers.py $(ECO_LAYOUT)/ldpc_tile_eco.def
+
+# Reset cones: every register without reset, memory write and clock gate
+# enable that the clk reset reaches combinationally, with its value while the
+# reset is high. The listing is read, not judged. It must first flag the held
+# register of a small case and pass over that case's reset register.
+RESET_CONES_DIR := $(BUILD)/reset_cones
+RESET_CONES_READ := read_slang -I $(RTL_DIR) --allow-use-before-declare \
+  --blackboxed-module fakeram7_64x256 --blackboxed-module fakeram_256x64 --blackboxed-module ICGx1_ASAP7_75t_R
+RESET_CONES_PASSES := hierarchy -top ldpc_tile; proc; flatten; opt; opt_dff; opt_clean
+
+reset_cones:
+	@mkdir -p $(RESET_CONES_DIR)
+	yosys -q -l $(RESET_CONES_DIR)/case.log -p "$(RESET_CONES_READ) $(RTL_DIR)/ldpc_reset_sync.v \
+	  tests/cases/reset_cones_held.v; $(RESET_CONES_PASSES); write_json $(RESET_CONES_DIR)/case.json"
+	python3 scripts/reset_cones.py $(RESET_CONES_DIR)/case.json > $(RESET_CONES_DIR)/case.txt
+	@grep -q '^  held  \$$dffe .*EN=0' $(RESET_CONES_DIR)/case.txt && ! grep -q '^  clean ' $(RESET_CONES_DIR)/case.txt \
+	  || { echo "reset_cones: the held register of the case was not flagged alone"; exit 1; }
+	yosys -q -l $(RESET_CONES_DIR)/tile.log -p "$(RESET_CONES_READ) $(RTL_FILES) tb/models/fakeram7_64x256.v \
+	  tb/models/fakeram_256x64.v tb/cells/ICGx1_ASAP7_75t_R.v; $(RESET_CONES_PASSES); write_json $(RESET_CONES_DIR)/tile.json"
+	python3 scripts/reset_cones.py $(RESET_CONES_DIR)/tile.json > $(RESET_CONES_DIR)/cones.txt
+	@sed -n '1,/^$$/p' $(RESET_CONES_DIR)/cones.txt
 
 # Own checks: scan shift through every chain, SLVT share, hold-buffer area
 SCAN_STAGE ?= 8_scan_chains
