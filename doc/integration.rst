@@ -38,7 +38,9 @@ Clocks and resets
 ``clk`` and ``ring_clk`` are asynchronous. The tile synchronizes both resets
 itself. ``rst_n`` must be held low for at least four cycles of ``clk`` and
 ``ring_rst_n`` for at least 60 cycles of ``ring_clk``, each with its clock
-running. In scan shift both clocks run at 100 MHz with ``scan_en`` and
+running. A clk reset takes effect at the first edge of ``clk`` after
+``rst_n`` falls, a ring reset at the third edge of ``ring_clk`` that samples
+``ring_rst_n`` low (``doc/interface.rst``, Register ring). In scan shift both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high; chain 15 shifts on ``ring_clk`` and chains 0 to 14 on
 ``clk``. The scan outputs are inverted copies of some chain positions
 (the scan flop has only an inverting output); ``build/layout/scan_chains.txt``

@@ -41,6 +41,7 @@ signoff_07 (18)     sign-off    -5.66      -0.122      +10.2     n/a       0    
 signoff_08 (21)     sign-off    +1.3       0           +10.2     n/a       0        156,075       signoff_08.rst
 signoff_09 (24)     sign-off    +1.3       0           +10.2     n/a       0        157,360 (25)  signoff_09.rst
 signoff_10 (26)     sign-off    +1.3       0           +10.2     n/a       0        157,363 (25)  signoff_10.rst
+eco_02 (27)         gate ECO    +4.8       0           +10.2     0 (12)    0        156,075       eco_02.rst
 ==================  ==========  =========  ==========  ========  ========  =======  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -69,3 +70,4 @@ signoff_10 (26)     sign-off    +1.3       0           +10.2     n/a       0    
 (24) The repaired tile (ECO 01) judged in groups, in two forms of the ECO with the same geometry; slack, electrical, parasitics, power, IR, DRC, LVS, frozen, rtl and equiv pass; clocks, routing and gate simulation were not completed (reasons in the record).
 (25) The repaired RTL synthesized, as the sign-off counts it; the layout is route 14's with the ECO's cells.
 (26) The repaired tile (ECO 01) in one whole run, on a layout rebuilt from an empty build folder: SIGNOFF OPEN, every check passing but the port skew of clk at FF (34.6 ps against 33.9 ps, five output registers on one clock leaf).
+(27) ECO 01 with the ring reset synchronized in both directions and the three clock leaves of the late output registers upsized; the layout timer's figures.
