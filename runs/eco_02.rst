@@ -45,8 +45,9 @@ packet, which the new rule lets leave whole. In the tile bench the ring
 model takes the reset at the new edge, and its ring source, which stands
 for the tile upstream under the same reset, no longer cuts a packet it
 has begun. All eight bench runs, the handshake check and the race check
-pass on the mended RTL. The eight runs would not tell the two RTLs apart:
-none puts a packet's 30th bit on the edges around the start of a reset.
+pass on the mended RTL. The eight runs may not tell the two RTLs apart:
+from their stimulus, none puts a packet's 30th bit on the edges around the
+start of a reset, and they were not run on the RTL before the mend.
 
 For the clk domain we listed every register without reset, memory write
 and clock gate enable that ``rst`` reaches combinationally

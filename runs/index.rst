@@ -42,6 +42,7 @@ signoff_08 (21)     sign-off    +1.3       0           +10.2     n/a       0    
 signoff_09 (24)     sign-off    +1.3       0           +10.2     n/a       0        157,360 (25)  signoff_09.rst
 signoff_10 (26)     sign-off    +1.3       0           +10.2     n/a       0        157,363 (25)  signoff_10.rst
 eco_02 (27)         gate ECO    +4.8       0           +10.2     0 (12)    0        156,075       eco_02.rst
+signoff_11 (28)     sign-off    +3.9       0           +10.2     n/a       0        157,521 (25)  signoff_11.rst
 ==================  ==========  =========  ==========  ========  ========  =======  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -71,3 +72,4 @@ eco_02 (27)         gate ECO    +4.8       0           +10.2     0 (12)    0    
 (25) The repaired RTL synthesized, as the sign-off counts it; the layout is route 14's with the ECO's cells.
 (26) The repaired tile (ECO 01) in one whole run, on a layout rebuilt from an empty build folder: SIGNOFF OPEN, every check passing but the port skew of clk at FF (34.6 ps against 33.9 ps, five output registers on one clock leaf).
 (27) ECO 01 with the ring reset synchronized in both directions and the three clock leaves of the late output registers upsized; the layout timer's figures.
+(28) ECO 02 in one whole run: every item of every check passes, and the clocks check fails only on the port skew's pending row, which nothing failed under any more (removed after the run); the verdict was SIGNOFF FAIL.
