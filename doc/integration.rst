@@ -24,10 +24,10 @@ Timing budgets
 The port budgets count from the mean clock arrival at the tile's registers:
 the distributor may use up to 270 ps of the 677.9 ps period before the tile's
 input registers, and the collector gets the output 305 ps before its
-capturing edge. In the delivered layout the output registers of ``clk``
-are clocked 20 to 35 ps after that mean at FF, five of them 0.7 ps beyond
-the 5% of the period that the port skew limit allows; this miss is open
-(``runs/signoff_10.rst``). The ring pins have 2.5 ns of the 5 ns ring
+capturing edge. In the delivered layout the port registers of ``clk``
+are clocked at most 30.9 ps after that mean at FF, within the 5% of the
+period (33.9 ps) that the port skew limit allows (``runs/signoff_11.rst``).
+The ring pins have 2.5 ns of the 5 ns ring
 period on each side. Scan ports take the budgets of the functional ports of their chain's
 clock. All ports are specified driven by ``BUFx2_ASAP7_75t_R`` and loaded
 with 4 fF.
