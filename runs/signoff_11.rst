@@ -101,6 +101,20 @@ check reports "HANDSHAKE PASS: 600 clk resets, no copy within 677.9 ps of a
 snapshot change, 3335 copies, longest gap 35.0 ns", and the ring reset
 check "RING RESET RACE PASS: 401 points, ring_rst_n falling -200 to 200 ps
 from the last-bit edge, packet left at 401, no input change of out_shift
-within 60 ps before an edge, CONTROL read 1 after every reset". The scan
-shift, SLVT and hold-buffer checks on this layout are those of the clean
-clone below. ``make eco_equivalence`` was not run; it stays open.
+within 60 ps before an edge, CONTROL read 1 after every reset". ``make
+eco_checks``, run by the clean clone below on the same layout: the scan
+shift through all 16 chains passes on the ECO netlist (3,127 cycles,
+2,953,344 checks, 0 errors), SLVT holds 19.1% of 255,053 cells (limit
+25%), and hold buffers take 3.84% of the cell area (limit under 7%).
+``make eco_equivalence`` was not run; it stays open.
+
+Clean clone
+-----------
+
+A clean clone of commit ``78ed3a2`` ran ``.ci/run`` with an empty HOME and
+an empty environment but PATH: "CI PASS" in 65 min. Its ECO DEF and netlist
+match this run's byte for byte. Among its results: slack at SS and FF 28 of
+28 (setup +3.9 ps, hold +10.2 ps), grid, macros and routing, frozen, the
+constraints in early runs, the function of the frozen and of the repaired
+RTL (design, bench, coverage, mutants, goals), and the A0 netlist's
+equivalence with the frozen RTL ("Verdict: EQUIVALENT").
