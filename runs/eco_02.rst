@@ -1,5 +1,5 @@
 ECO 02: the ring reset synchronized both ways, stronger clock leaves at the outputs
-==================================================================================
+===================================================================================
 
 Two mends go into the repaired tile in one layout run, so that it is signed
 off once: a fault of the ring reset in the repaired RTL, and the one miss of
@@ -30,14 +30,16 @@ packet leaves changed, or is lost though due, or when CONTROL does not read
 1 afterwards. In the simulation each flop hit inside the window takes a
 random value, as a real flop may.
 
-=======================================  ===========================  ===========
-RTL                                      points failed                result
-=======================================  ===========================  ===========
-repaired, before this mend               200 of 401                   FAIL
-repaired, with this mend (``fc03af7``)   0 of 401                     PASS
-=======================================  ===========================  ===========
+==========================================  ===========================  ===========
+RTL                                         points failed                result
+==========================================  ===========================  ===========
+repaired, before this mend (``2a130ff``)    200 of 401                   FAIL
+repaired, with this mend (``fc03af7``)      0 of 401                     PASS
+==========================================  ===========================  ===========
 
-Before the mend, 59 points changed the input 1 to 59 ps before the edge,
+The first row ran the check of ``fc03af7`` with ``RING_RACE_RTL`` on the
+``rtl/`` folder that ``make eco_src`` makes at ``2a130ff``. Before the
+mend, 59 points changed the input 1 to 59 ps before the edge,
 53 packets left changed (for example ``00004202`` for ``00006203``), and
 144 were lost: under the old rule the node took the reset at the first
 edge after the fall, so a fall up to 200 ps before the edge lost the
@@ -68,7 +70,11 @@ In sign-off 10 five output registers on ``clkbuf_leaf_74_clk`` were clocked
 34.6 ps after the mean of all ``clk`` sinks at FF, against 33.9 ps. The
 layout timer, FF only, propagated clocks, on the same database reads the
 same picture (35.0 ps). Its three leaves below ``clkbuf_leaf_17_clk``
-(74, 77 and 78) clock most of the late output registers.
+(74, 77 and 78) clock most of the late output registers. The table comes
+from a scratch session of that timer, with each buffer swapped on the
+routed ECO 01 database and no new extraction; its script is not in the
+tree, so only the kept row is rebuilt (by ``make eco_layout``, and
+measured by sign-off 11 at 30.9 ps).
 
 ========================================  =========  =================================
 change (layout timer, FF)                 worst      at
