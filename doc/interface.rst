@@ -130,7 +130,8 @@ at either of the two edges before it leaves whole. From the first edge of the
 reset on the output register loads nothing and shifts zeros in, so a packet
 that has begun to leave goes out whole, and ``ring_out`` is 0 from the 30th
 edge of the reset on. A packet still arriving at the first edge of the reset
-is lost. After power-up the first 30 bits of ``ring_out`` are unknown.
+is lost. After power-up ``ring_out`` is unknown up to the 30th edge of the
+first reset.
 
 Bits sampled at the first two rising edges of ``ring_clk`` after ``ring_rst_n``
 rises are ignored, since they are still edges of the reset. From the third edge

@@ -487,9 +487,9 @@ the reset clears, and the counter snapshot loads only under the handshake, so
 
 ``rst_n`` must be held low for at least 4 clk cycles and ``ring_rst_n`` for at
 least 60 ``ring_clk`` cycles, each with its clock running. The ring node's
-output register has no reset, so after power-up it needs 30 cycles to empty,
-and the next node needs 29 more to sample 29 zeros behind it. Every clock gate
-is open while its domain is in reset.
+output register has no reset, so after power-up it needs the first 30 edges
+of the reset to empty, and the next node needs 29 more to sample 29 zeros
+behind it. Every clock gate is open while its domain is in reset.
 
 A reset of the clk domain alone ends every frame in flight without output,
 clears the clk-side counters and sets the clk-side offset to 1 until the next
