@@ -1,3 +1,17 @@
+diff --git a/design.json b/design.json
+index 2987fff..23db16a 100644
+--- a/design.json
++++ b/design.json
+@@ -64,7 +64,8 @@
+       "+test=reset_clk",
+       "+test=reset_ring",
+       "+test=reset_both",
+-      "+test=abort_load"
++      "+test=abort_load",
++      "+test=reset_both_io"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff --git a/tb/ldpc_ring_handshake_tb.sv b/tb/ldpc_ring_handshake_tb.sv
 new file mode 100644
 index 0000000..09adc98
@@ -483,7 +497,7 @@ index 0000000..eeb236a
 +
 +endmodule
 diff --git a/tb/ldpc_tile_tb.sv b/tb/ldpc_tile_tb.sv
-index c8735a8..60f3006 100644
+index c8735a8..56c7517 100644
 --- a/tb/ldpc_tile_tb.sv
 +++ b/tb/ldpc_tile_tb.sv
 @@ -16,6 +16,8 @@ module ldpc_tile_tb;
@@ -616,7 +630,7 @@ index c8735a8..60f3006 100644
      #(ring_period_ns * 0.4ns);
      ring_rst_n = 1'b1;
    endtask
-@@ -1077,7 +1080,7 @@ module ldpc_tile_tb;
+@@ -1077,10 +1080,80 @@ module ldpc_tile_tb;
      #(clk_period_ns * RESET_CYCLES * 1ns);
      rst_n = 1'b1;
      release_edge = edge_count;
@@ -625,7 +639,80 @@ index c8735a8..60f3006 100644
      ring_rst_n = 1'b1;
    endtask
  
-@@ -1362,16 +1365,63 @@ module ldpc_tile_tb;
++  // Last rising edges of both clocks, to place a reset ahead of time
++  realtime clk_rise_time = 0;
++  realtime clk_rise_period = 0;
++  realtime ring_rise_time = 0;
++
++  always @(posedge clk) begin : clk_rise_timer
++    clk_rise_period = $realtime - clk_rise_time;
++    clk_rise_time = $realtime;
++  end
++
++  always @(posedge ring_clk) begin : ring_rise_timer
++    ring_rise_time = $realtime;
++  end
++
++  function automatic real ring_edge_distance(input realtime moment);
++    real phase;
++    phase = moment - ring_rise_time;
++    phase = phase - ring_period_ns * $floor(phase / ring_period_ns);
++    return (phase < ring_period_ns - phase) ? phase : ring_period_ns - phase;
++  endfunction
++
++  // Both resets with rst_n falling in the cycle after clk edge assert_edge and
++  // held for clk_cycles edges. ring_rst_n falls ring_lead ring_clk periods
++  // earlier, or later when ring_lead is negative, and is held for the minimum.
++  // rst_n falls after the falling edge of clk, so the output checker still
++  // judges the beat that the first edge of the reset samples. Of the moments
++  // left in the cycle, the one farthest from a ring_clk rising edge is taken.
++  task automatic both_reset_at(input longint assert_edge, input int ring_lead, input int clk_cycles,
++                               output longint release_edge);
++    real fractions [0:3] = '{0.6, 0.7, 0.8, 0.9};
++    realtime edge_time;
++    realtime clk_fall;
++    realtime ring_fall;
++    realtime moment;
++    longint lead_edges;
++    lead_edges = (ring_lead > 0) ? longint'($ceil(ring_lead * ring_period_ns / clk_period_ns)) : 0;
++    if (edge_count > assert_edge - lead_edges - 2) begin
++      fail($sformatf("bench: both resets for clk cycle %0d placed too late", assert_edge));
++      finish_run();
++    end
++    wait_until(assert_edge - lead_edges - 2);
++    edge_time = clk_rise_time + (assert_edge - edge_count) * clk_rise_period;
++    clk_fall = edge_time + fractions[0] * clk_rise_period;
++    foreach (fractions[i]) begin
++      moment = edge_time + fractions[i] * clk_rise_period;
++      if (ring_edge_distance(moment) > ring_edge_distance(clk_fall))
++        clk_fall = moment;
++    end
++    ring_fall = clk_fall - ring_lead * ring_period_ns;
++    fork
++      begin
++        #((ring_fall - $realtime) * 1ns);
++        ring_rst_n = 1'b0;
++        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
++        #(ring_period_ns * 0.4ns);
++        ring_rst_n = 1'b1;
++      end
++      begin
++        #((clk_fall - $realtime) * 1ns);
++        if (edge_count != assert_edge)
++          fail($sformatf("bench: rst_n falls after clk cycle %0d, not %0d", edge_count, assert_edge));
++        rst_n = 1'b0;
++        repeat (clk_cycles) @(posedge clk);
++        #(clk_period_ns * 0.4ns);
++        rst_n = 1'b1;
++        release_edge = edge_count;
++      end
++    join
++  endtask
++
+   // Input, decode and ring traffic finished
+   task automatic wait_quiet();
+     wait_until(input_end() + 2);
+@@ -1362,16 +1435,63 @@ module ldpc_tile_tb;
    // decode normally. After an idle input the loader completes positions 0, 1
    // and 10 six cycles after their last beat, so the gap lands there for those
    // positions.
@@ -690,7 +777,7 @@ index c8735a8..60f3006 100644
      end_run();
    endtask
  
-@@ -1479,7 +1529,7 @@ module ldpc_tile_tb;
+@@ -1479,7 +1599,7 @@ module ldpc_tile_tb;
      wait_until(start + SPACING + FIRST_SWEEP + pick(300, 9000));
      ring_post(make_packet(1'b1, 0, REG_CONTROL, 16'(other_offset)), id);
      wait (transmit_active && transmit_id == id);
@@ -699,7 +786,7 @@ index c8735a8..60f3006 100644
      ring_reset();
      ring_wait(id, result, lost);
      if (!lost)
-@@ -1487,9 +1537,54 @@ module ldpc_tile_tb;
+@@ -1487,9 +1607,54 @@ module ldpc_tile_tb;
      ring_check(REG_CONTROL);
      wait_ring(SETTLE_RING_CYCLES);
      check_registers();
@@ -754,7 +841,7 @@ index c8735a8..60f3006 100644
    task automatic test_reset_both();
      longint start;
      longint assert_edge;
-@@ -1514,12 +1609,16 @@ module ldpc_tile_tb;
+@@ -1514,12 +1679,16 @@ module ldpc_tile_tb;
        both_reset(release_edge);
        begin
          wait (!ring_rst_n);
@@ -773,7 +860,182 @@ index c8735a8..60f3006 100644
      join
      $display("note %s: both resets asserted after cycle %0d of the frame timeline, clk cycle %0d",
               test_name, release_edge - RESET_CYCLES - start, release_edge - RESET_CYCLES);
-@@ -1612,7 +1711,8 @@ module ldpc_tile_tb;
+@@ -1534,6 +1703,174 @@ module ldpc_tile_tb;
+     end_run();
+   endtask
+ 
++  // Both resets while frames come in and go out. A case at input beat b
++  // samples beat b at the first edge of the reset, and a case at output beat k
++  // stops beat k, so beat k - 1 is the last to leave. Every case ends with
++  // stray beats inside the reset and in the three edges after it, then a frame
++  // at the fourth edge that must decode normally. That frame has the input of
++  // the frame with the other offset but is decoded with offset 1, so a stale
++  // offset shows in its output. The first two output cases cut a frame decoded
++  // with the other offset, written once the frame before has latched its own.
++  // The last one cuts a frame that does not converge, whose SYNDROME is not 0.
++  // +reset_case=N runs case N alone, with the same drawn points.
++  int io_frame = -1;
++
++  function automatic bit same_input(input int frame, input int other);
++    for (int beat = 0; beat < IN_BEATS; beat++)
++      if (lib_in[frame * IN_BEATS + beat] !== lib_in[other * IN_BEATS + beat])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // first_edge is the first clk edge of the reset; accept returns the edge of the next frame
++  task automatic both_io_reset(input string label, input longint first_edge, input int ring_lead,
++                               input int clk_cycles, output longint accept);
++    longint assert_edge;
++    longint release_due;
++    longint release_edge;
++    int ids [0:1];
++    packet_t result;
++    bit lost;
++    string ring_text;
++    assert_edge = first_edge - 1;
++    release_due = assert_edge + clk_cycles;
++    cut_jobs(assert_edge + 2);
++    schedule_burst(assert_edge + 2, clk_cycles + 1, 1'b1);
++    schedule_burst(release_due + 3, 1, 1'b1);
++    schedule_frame(io_frame, release_due + 4);
++    fork
++      both_reset_at(assert_edge, ring_lead, clk_cycles, release_edge);
++      // Posted once the ring reset has taken effect, so they go at the first accepted edge after it
++      begin
++        wait (ring_reset_edges > 0);
++        ring_post(make_packet(1'b0, 0, REG_ID, 16'h0), ids[0]);
++        ring_post(make_packet(1'b0, 0, REG_CONTROL, 16'h0), ids[1]);
++      end
++    join
++    if (release_edge != release_due)
++      fail($sformatf("bench: rst_n released after clk cycle %0d, not %0d", release_edge, release_due));
++    if (ring_lead > 0)
++      ring_text = $sformatf("ring_rst_n %0d ring_clk cycles before", ring_lead);
++    else if (ring_lead < 0)
++      ring_text = $sformatf("ring_rst_n %0d ring_clk cycles after", -ring_lead);
++    else
++      ring_text = "ring_rst_n with it";
++    $display("note %s: %s, rst_n low at clk cycles %0d to %0d, %s", test_name, label, first_edge,
++             release_edge, ring_text);
++    foreach (ids[i]) begin
++      ring_wait(ids[i], result, lost);
++      if (lost)
++        fail("ring packet at the first accepted edge after the resets lost");
++    end
++
++    // The model leaves these two open from the new frame's first sweep, so they go first
++    ring_check(REG_SATURATION_COUNT);
++    ring_check(REG_SYNDROME);
++    wait_ring(SETTLE_RING_CYCLES);
++    check_registers();
++    accept = release_due + 4;
++  endtask
++
++  // A reset stops output beat k when its first edge is the one that samples beat k - 1
++  function automatic longint output_stop_edge(input longint victim, input int beat);
++    return victim + LATENCY - 1 + beat;
++  endfunction
++
++  // The frame whose output a case cuts, at one spacing after the frame of the case before
++  task automatic io_output_victim(input longint accept, input int frame, output longint victim);
++    if (accept >= 0)
++      wait_until(accept + FIRST_SWEEP + 300);
++    if (ring_control != lib_offset[frame]) begin
++      ring_write(REG_CONTROL, 16'(lib_offset[frame]));
++      wait_ring(SETTLE_RING_CYCLES);
++    end
++    victim = (accept >= 0) ? accept + SPACING : edge_count + 40;
++    schedule_frame(frame, victim);
++  endtask
++
++  task automatic test_reset_both_io();
++    longint start;
++    longint accept;
++    longint victim;
++    int only_case;
++    int cases;
++    int in_beat;
++    int out_beat;
++    int lead;
++    int lag;
++    int lag_edges;
++    int hold;
++    only_case = 0;
++    void'($value$plusargs("reset_case=%d", only_case));
++    pick_other_offset();
++    load_set(SET_CONVERGE);
++    load_set(SET_NOISY);
++    for (int frame = 0; frame < lib_frames; frame++)
++      if (io_frame < 0 && lib_offset[frame] == 1 && same_input(frame, other_frame))
++        io_frame = frame;
++    if (io_frame < 0) begin
++      fail($sformatf("bench: no frame for offset 1 with the input of %s", frame_label(other_frame)));
++      finish_run();
++    end
++
++    in_beat = pick_reset_point(1, IN_BEATS - 1);
++    out_beat = pick_reset_point(1, OUT_BEATS - 2);
++    lead = pick_reset_point(2, 8);
++    lag = pick_reset_point(2, 8);
++    hold = pick_reset_point(RESET_CYCLES, 40);
++    lag_edges = int'($ceil(lag * ring_period_ns / clk_period_ns));
++    $display("note %s: drawn input beat %0d, output beat %0d, ring_rst_n %0d ring_clk cycles before rst_n and %0d after it, rst_n low %0d clk cycles past ring_rst_n",
++             test_name, in_beat, out_beat, lead, lag, hold);
++    $display("note %s: %s after every reset, %s cut with offset %0d", test_name, frame_label(io_frame),
++             frame_label(other_frame), other_offset);
++    accept = -1;
++    cases = 0;
++
++    // Frame input, both resets at once
++    if (only_case == 0 || only_case == 1) begin
++      start = edge_count + 40;
++      schedule_frame(other_frame, start);
++      both_io_reset($sformatf("case 1 at input beat %0d", in_beat), start + in_beat, 0, RESET_CYCLES, accept);
++      cases++;
++    end
++
++    // Frame output with the next frame coming in, ring_rst_n first
++    if (only_case == 0 || only_case == 2) begin
++      io_output_victim(accept, other_frame, victim);
++      schedule_frame(set_frame(SET_WORKLOAD, 1), victim + SPACING);
++      both_io_reset($sformatf("case 2 at output beat %0d and input beat %0d", out_beat,
++                              LATENCY - 1 - SPACING + out_beat),
++                    output_stop_edge(victim, out_beat), lead, RESET_CYCLES, accept);
++      cases++;
++    end
++
++    // First output beat with the next frame's in_sof, ring_rst_n later and
++    // both low together for hold cycles at least
++    if (only_case == 0 || only_case == 3) begin
++      io_output_victim(accept, other_frame, victim);
++      schedule_frame(set_frame(SET_CONVERGE, 0), output_stop_edge(victim, 0));
++      both_io_reset("case 3 at output beat 0 and an in_sof", output_stop_edge(victim, 0), -lag,
++                    lag_edges + hold, accept);
++      cases++;
++    end
++
++    // Last output beat of a frame that does not converge, with the next frame coming in
++    if (only_case == 0 || only_case == 4) begin
++      io_output_victim(accept, set_frame(SET_NOISY, 0), victim);
++      schedule_frame(set_frame(SET_WORKLOAD, 2), victim + SPACING);
++      both_io_reset($sformatf("case 4 at output beat %0d and input beat %0d", OUT_BEATS - 1,
++                              LATENCY - 1 - SPACING + OUT_BEATS - 1),
++                    output_stop_edge(victim, OUT_BEATS - 1), 0, RESET_CYCLES, accept);
++      cases++;
++    end
++
++    // Every frame after a reset out whole, and no other
++    wait_until(accept + LATENCY + OUT_BEATS + 2);
++    if (frames_checked != cases)
++      fail($sformatf("%0d whole frames out after %0d resets", frames_checked, cases));
++    end_run();
++  endtask
++
+   // Clk reset swept across the transfer of an offset written over the ring,
+   // from 8 cycles before the write reaches the node to 23 cycles after, ending
+   // with final_offset on the ring. A dropped-beat count after every reset shows
+@@ -1612,15 +1949,17 @@ module ldpc_tile_tb;
        settled_known[i] = 1'b1;
      end
      case (test_name)
@@ -782,8 +1044,9 @@ index c8735a8..60f3006 100644
 +      "abort_load": watchdog_ns = 120000;
        "workload": watchdog_ns = 50000;
        "reset_clk": watchdog_ns = 80000;
++      "reset_both_io": watchdog_ns = 110000;
        default: watchdog_ns = 60000;
-@@ -1620,7 +1720,7 @@ module ldpc_tile_tb;
+     endcase
      clocks_started = 1'b1;
  
      // Both resets from time 0, long enough for both clocks
@@ -792,3 +1055,11 @@ index c8735a8..60f3006 100644
      #(ring_period_ns * 0.4ns);
      ring_rst_n = 1'b1;
      @(posedge clk);
+@@ -1639,6 +1978,7 @@ module ldpc_tile_tb;
+       "reset_clk": test_reset_clk();
+       "reset_ring": test_reset_ring();
+       "reset_both": test_reset_both();
++      "reset_both_io": test_reset_both_io();
+       "abort_load": test_abort_load();
+       default: begin
+         fail($sformatf("bench: unknown test %s", test_name));
