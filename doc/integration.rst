@@ -26,7 +26,7 @@ the distributor may use up to 270 ps of the 677.9 ps period before the tile's
 input registers, and the collector gets the output 305 ps before its
 capturing edge. In the delivered layout the port registers of ``clk``
 are clocked at most 30.9 ps after that mean at FF, within the 5% of the
-period (33.9 ps) that the port skew limit allows (``runs/signoff_11.rst``).
+period (33.9 ps) that the port skew limit allows (``runs/signoff_12.rst``).
 The ring pins have 2.5 ns of the 5 ns ring period on each side. Scan ports
 take the budgets of the functional ports of their chain's clock. All ports are specified driven by ``BUFx2_ASAP7_75t_R`` and loaded
 with 4 fF.

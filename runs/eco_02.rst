@@ -117,5 +117,7 @@ routed repair shifted by at most 0.27 um when it resized their neighbours
 counts them). The frozen check passes with these cells named in
 ``frozen.except`` and its reason (``signoff run ... --only frozen``, 442 s).
 
-The whole sign-off of this layout is sign-off 11 (``runs/signoff_11.rst``).
+The whole sign-off of this layout is sign-off 11 (``runs/signoff_11.rst``),
+whose verdict a stale pending row spoiled, and sign-off 12
+(``runs/signoff_12.rst``), which printed SIGNOFF PASS.
 The 30 ring registers of ECO 01 are still not on a scan chain.

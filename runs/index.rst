@@ -43,6 +43,7 @@ signoff_09 (24)     sign-off    +1.3       0           +10.2     n/a       0    
 signoff_10 (26)     sign-off    +1.3       0           +10.2     n/a       0        157,363 (25)  signoff_10.rst
 eco_02 (27)         gate ECO    +4.8       0           +10.2     0 (12)    0        156,075       eco_02.rst
 signoff_11 (28)     sign-off    +3.9       0           +10.2     n/a       0        157,521 (25)  signoff_11.rst
+signoff_12 (29)     sign-off    +3.9       0           +10.2     n/a       0        157,521 (25)  signoff_12.rst
 ==================  ==========  =========  ==========  ========  ========  =======  ============  ============================
 
 (1) Ideal clocks, wires by fan-out, before any repair.
@@ -73,3 +74,4 @@ signoff_11 (28)     sign-off    +3.9       0           +10.2     n/a       0    
 (26) The repaired tile (ECO 01) in one whole run, on a layout rebuilt from an empty build folder: SIGNOFF OPEN, every check passing but the port skew of clk at FF (34.6 ps against 33.9 ps, five output registers on one clock leaf).
 (27) ECO 01 with the ring reset synchronized in both directions and the three clock leaves of the late output registers upsized; the layout timer's figures.
 (28) ECO 02 in one whole run: every item of every check passes, and the clocks check fails only on the port skew's pending row, which nothing failed under any more (removed after the run); the verdict was SIGNOFF FAIL.
+(29) ECO 02 in one whole run with no pending row: SIGNOFF PASS. The checks that read the bench passed again after a ninth bench run was added.
