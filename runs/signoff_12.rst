@@ -107,3 +107,12 @@ handshake and ring reset checks print the same PASS lines as in sign-off
 not run again on this unchanged netlist; their figures are sign-off 11's
 (16 chains, SLVT 19.1%, hold buffers 3.84%). ``make eco_equivalence`` was
 not run; it stays open.
+
+Clean clone
+-----------
+
+A clean clone of commit ``eb1579d`` ran ``.ci/run`` with an empty HOME and
+an empty environment but PATH: "CI PASS" in 65 min, with
+``reset_both_io`` among the repaired bench's passing runs. Its ECO DEF and
+synthesized netlist match this run's byte for byte. Later commits change
+only the README, ``doc/`` and ``runs/``.
