@@ -93,8 +93,9 @@ gatesim,goals -j 4``. All six pass:
    SIGNOFF PARTIAL ldpc_tile (not signed off): 6 passed; not run: the rest
 
 The nine runs took 21.1 s of simulation. The same three mutants survive.
-The power check, whose workload run has the same stimulus in both bench
-files, was not run again; nor was any check that reads no bench. So the
+The power check was not run again: its workload run printed the same
+lines with both bench files, which shows the same frames and timing but is
+not a new power figure. Nor was any check that reads no bench run again. So the
 whole verdict stands for ``b7065fa``, and for ``eb1579d`` on the strength
 of these six checks.
 
@@ -103,10 +104,11 @@ Own checks
 
 ``make eco_bench`` at ``eb1579d``: the nine bench runs pass, and the
 handshake and ring reset checks print the same PASS lines as in sign-off
-11. The scan shift, SLVT and hold-buffer checks (``make eco_checks``) were
-not run again on this unchanged netlist; their figures are sign-off 11's
-(16 chains, SLVT 19.1%, hold buffers 3.84%). ``make eco_equivalence`` was
-not run; it stays open.
+11. ``make eco_checks`` ran in the clean clone below on the same ECO
+netlist: the scan shift through all 16 chains passes (3,127 cycles,
+2,953,344 checks, 0 errors), SLVT holds 19.1% of 255,053 cells (limit 25%)
+and hold buffers take 3.84% of the cell area (limit under 7%). ``make
+eco_equivalence`` was not run; it stays open.
 
 Clean clone
 -----------
