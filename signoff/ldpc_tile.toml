@@ -1,4 +1,8 @@
-# Revision A0 as frozen, laid out by make gds
+# Revision A0 as frozen, laid out by make gds. It is named as a variant of
+# the tile, so that its open items in signoff/pending and its figures in
+# runs/signoff.csv are its own; the repaired tile, which is delivered, is
+# named ldpc_tile (ldpc_tile_a0_repairs.toml).
+name = "ldpc_tile-a0"
 include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml", "signoff/ldpc_tile.common.toml"]
 design = "design.json"
 

@@ -4,8 +4,8 @@
 # about 20 min each in the landing check, which brought it to within minutes
 # of its 180 min limit. The typical corner is judged in the whole sign-off
 # run (setup +83.5 ps there in sign-off 03, against -10.6 ps at SS). Open
-# items are those of ldpc_tile.
-name = "ldpc_tile"
+# items are those of ldpc_tile-a0.
+name = "ldpc_tile-a0"
 include = ["signoff/ldpc_tile.limits.toml", "signoff/ldpc_tile.power.toml", "signoff/ldpc_tile.common.toml"]
 design = "design.json"
 
