@@ -76,4 +76,4 @@ signoff_13 (30)     sign-off    +1.3       0           +10.2     n/a       0    
 (27) ECO 01 with the ring reset synchronized in both directions and the three clock leaves of the late output registers upsized; the layout timer's figures.
 (28) ECO 02 in one whole run: every item of every check passes, and the clocks check fails only on the port skew's pending row, which nothing failed under any more (removed after the run); the verdict was SIGNOFF FAIL.
 (29) ECO 02 in one whole run with no pending row: SIGNOFF PASS. The checks that read the bench passed again after a ninth bench run was added.
-(30) Revision A0 as frozen (route 14), named ldpc_tile-a0, in one whole run: SIGNOFF OPEN, every check passing but the port skew of clk at FF (34.6 ps against 33.9 ps, five output registers on one clock leaf), which signoff/pending lists.
+(30) Revision A0 as frozen (route 14), named ldpc_tile-a0, in one whole run: SIGNOFF OPEN, every check passing but the port skew of clk at FF (34.6 ps against 33.9 ps, five output registers on one clock leaf), which signoff/pending lists. Cells: the frozen RTL synthesized, as the sign-off counts it.

@@ -84,8 +84,8 @@ branch), ``ldpc_loader.v:109`` (a constant bit of ``stream_kind``'s reset
 value inverted), ``ldpc_meet_arb.v:306`` (a bit of
 ``~pos_loaded_newest`` stuck at 0) and, in the control set,
 ``ldpc_loader.v:417`` (a constant bit of ``frame_timer``'s increment
-inverted); 28 were set aside by rule. The bench does not catch them; they
-stay listed.
+inverted); 28 were set aside by rule. The bench does not catch them; the
+README's open list points here.
 
 Clean clone
 -----------
